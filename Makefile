@@ -4,6 +4,9 @@ SIGNOFF_CORES ?= 4
 export TMPDIR ?= /tmp
 export FLOW_HOME ?= /opt/orfs/flow
 
+# A checkout laid anew keeps the build up to date, since inputs whose content is unchanged get back their earlier time.
+SETTLED := $(shell $(PYTHON) scripts/settle_mtimes.py)
+
 KIT_MAKE = $(MAKE) --no-print-directory -f flow/synth/kit.mk
 BANK_MAKE = $(MAKE) --no-print-directory -f flow/flow.mk
 TOP_MAKE = $(MAKE) --no-print-directory -f flow/ris_top/top.mk
@@ -92,6 +95,9 @@ signoff-bank: kit
 	$(KIT_MAKE) audit NETLIST=$(BANK_RESULTS_FINAL)/6_final.v
 	$(SIGNOFF) run signoff/ris_bank.toml -j $(SIGNOFF_FULL_CORES)
 
+TOP_RESULTS_FINAL = build/ris_top/results/asap7/ris_top/base
+
 signoff-top: signoff-bank
-	$(TOP_MAKE) top-place
+	$(TOP_MAKE) top-place top-cts top-route top-final top-routed-image top-scan-sim top-scan-sim-case TOP_CORES=8
+	$(KIT_MAKE) audit NETLIST=$(TOP_RESULTS_FINAL)/6_final.v BLOCKS=ris_bank
 	$(SIGNOFF) run signoff/ris_top.toml -j $(SIGNOFF_FULL_CORES)

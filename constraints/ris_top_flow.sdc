@@ -12,8 +12,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST CONTROLS
-# The flow leaves scan_en and scan_mode free, so that repair sees functional and shift paths in one pass.
-# Sign-off holds them by case analysis in each mode.
+# The flow leaves scan_en free, so that repair sees functional and shift paths in one pass.
+# Sign-off holds it by case analysis in each mode.
+# scan_mode is held off as in functional mode. In test mode the reset pins drive the logic directly,
+# and the shift and capture modes time those paths at the test clock.
+set_case_analysis 0 [get_ports scan_mode]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -61,9 +64,10 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # test controls
-set_input_delay {*}$core_outside -max [expr {0.4 * $clk_period}] [get_ports scan_en]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-# scan_mode is static through a test session, so it takes no share of the cycle.
+# scan_en changes only between shift and capture, and every sign-off mode holds it constant by case analysis.
+# Here it is given one period of the 10 ns test clock, on both clocks, so that repair does not chase it.
+set_input_delay {*}$core_outside 0 [get_ports scan_en]
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] 10000
 set_input_delay {*}$core_outside 0 [get_ports scan_mode]
 
 # scan chains
@@ -95,13 +99,14 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
 # RESETS
 # core_rst_n is asynchronous. It reaches the first synchronizer stage, or the logic directly in test mode.
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+# Its bound counts from the pin, because an asynchronous edge has no relation to the clock tree.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 # The asynchronous core_rst_n is bounded by one core_clk period.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $clk_period
 # The asynchronous core_rst_n has no hold relation.
 set_false_path -hold -from [get_ports core_rst_n]
 # apb_rst_n is asynchronous in the same way on apb_clk.
-set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
+set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
 # The asynchronous apb_rst_n is bounded by one apb_clk period.
 set_max_delay -ignore_clock_latency -from [get_ports apb_rst_n] $apb_period
 # The asynchronous apb_rst_n has no hold relation.

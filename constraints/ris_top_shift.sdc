@@ -92,13 +92,14 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
 # RESETS
 # core_rst_n is asynchronous. It reaches the first synchronizer stage, or the logic directly in test mode.
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+# Its bound counts from the pin, because an asynchronous edge has no relation to the clock tree.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 # The asynchronous core_rst_n is bounded by one core_clk period.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $clk_period
 # The asynchronous core_rst_n has no hold relation.
 set_false_path -hold -from [get_ports core_rst_n]
 # apb_rst_n is asynchronous in the same way on apb_clk.
-set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
+set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
 # The asynchronous apb_rst_n is bounded by one apb_clk period.
 set_max_delay -ignore_clock_latency -from [get_ports apb_rst_n] $apb_period
 # The asynchronous apb_rst_n has no hold relation.

@@ -253,6 +253,8 @@ The partition has M1 and M2 rails and M5 and M6 straps, and its supply pins are 
 The top's mesh is on M7, M8 and M9, and reaches the partitions' M6 pins through M7 straps placed between groups of bus wires.
 Each SRAM is taken as 3 mW.
 The 3% static drop is shared as 1.0% for the partition and 2.0% for the top, because the drops of the two levels add.
+The chip's grid feeds the top through its M9 straps (1.6 um wide, one VDD and one VSS strap every 43.2 um).
+For the drop analysis each M9 strap is taken as fed at three points, at the spine centre and 86.4 um above and below it, rather than along its whole length.
 The partition's M6 straps are fed only where the top's M7 straps land, and none land under the requester bus, so an edge SRAM of a middle south partition can draw its current along tens of microns of M6.
 The partition's drop must therefore be analysed with its supplies fed only at those landing points, for the worst of the eight positions, and not over the whole of its M6 straps as a stand-alone run assumes.
 

@@ -14,6 +14,8 @@ parser.add_argument("--libs", required=True, help="Liberty files, separated by s
 parser.add_argument("--work", required=True)
 parser.add_argument("--top", default="ris_bank")
 parser.add_argument("--extra-cycles", type=int, default=64)
+parser.add_argument("--first-port", type=int, default=0, help="scan_in and scan_out bit of chain 0")
+parser.add_argument("--clocks", default="core_clk", help="clock ports, pulsed together, separated by spaces")
 arguments = parser.parse_args()
 
 work = Path(arguments.work)
@@ -124,6 +126,8 @@ for name in sorted(cells):
     body = cells[name]
     pins = []
     for pin_name, pin_body in groups(body, "pin"):
+        if "[" in pin_name:
+            continue  # a bit of a bus, declared with its bus below
         direction = attribute(own_attributes(pin_body), "direction")
         if direction in ("input", "output"):
             pins.append((pin_name, direction, attribute(own_attributes(pin_body), "function"), pin_body))
@@ -197,10 +201,13 @@ port_names = [port.strip().lstrip("\\") for port in ports.split(",")]
 declarations = {}
 for direction, width, port in re.findall(r"^\s*(input|output)\s+(\[[^\]]*\]\s*)?(\w+)\s*;", module_match.group(0), re.M):
     declarations[port] = (direction, width.strip())
-for port in ("core_clk", "scan_en", "scan_mode", "scan_in", "scan_out"):
+clocks = arguments.clocks.split()
+for port in clocks + ["scan_en", "scan_mode", "scan_in", "scan_out"]:
     if port not in declarations:
         fail(f"netlist has no port {port}")
 chain_count = len(chains)
+low_bit = arguments.first_port
+high_bit = low_bit + chain_count - 1
 bench = ["`timescale 1ns/1ps", "module scan_shift_tb;"]
 for port in port_names:
     direction, width = declarations[port]
@@ -215,16 +222,18 @@ bench.append(f"    trace = $fopen(\"{(work / 'scan_out.txt').resolve()}\", \"w\"
 for port in port_names:
     direction, _ = declarations[port]
     if direction == "input" and port not in ("scan_en", "scan_mode"):
-        bench.append(f"    {port} = '0;")
+        # Reset pins stay inactive, since scan mode hands them straight to the logic.
+        bench.append(f"    {port} = {'1' if port.endswith('rst_n') else '0'};")
 bench.append("    scan_en = 1'b1;")
 bench.append("    scan_mode = 1'b1;")
-bench.append("    rst_n = 1'b1;")
 bench.append(f"    for (cycle = 1; cycle <= {cycles}; cycle = cycle + 1) begin")
-bench.append("      scan_in = pattern[cycle];")
+bench.append(f"      scan_in[{high_bit}:{low_bit}] = pattern[cycle];")
 bench.append("      #4;")
-bench.append("      $fdisplay(trace, \"%b\", scan_out);")
-bench.append("      #1 core_clk = 1'b1;")
-bench.append("      #5 core_clk = 1'b0;")
+bench.append(f"      $fdisplay(trace, \"%b\", scan_out[{high_bit}:{low_bit}]);")
+bench.append("      #1;")
+bench.extend(f"      {clock} = 1'b1;" for clock in clocks)
+bench.append("      #5;")
+bench.extend(f"      {clock} = 1'b0;" for clock in clocks)
 bench.append("    end")
 bench.append("    $fclose(trace);")
 bench.append("    $finish;")

@@ -7,9 +7,12 @@ set_wire_rc -clock -layer M5
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own that arrives well before the flops.
 # Their clock pins come off the clock here and are hung on the register tree after it is built.
+# CTS_HANG_MASTERS names the SRAM masters. A hardened partition keeps its clock pin on the tree, whose builder
+# balances it by the insertion delay that the partition's timing view gives.
 set ::sram_clock_pins {}
+set hang [expr { [info exists ::env(CTS_HANG_MASTERS)] ? $::env(CTS_HANG_MASTERS) : "" }]
 foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
+  if { ![[$inst getMaster] isBlock] || $hang == "" || ![string match $hang [[$inst getMaster] getName]] } {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -3,12 +3,14 @@ set dbu [$block getDbUnitsPerMicron]
 set max_length $::env(SCAN_MAX_CHAIN_LENGTH)
 
 # SCAN PORTS
+# Ports below SCAN_FIRST_PORT belong to chains inside the partitions, which the top only passes through.
+set first_port [expr { [info exists ::env(SCAN_FIRST_PORT)] ? $::env(SCAN_FIRST_PORT) : 0 }]
 set scan_inputs {}
 set scan_outputs {}
 foreach bterm [$block getBTerms] {
-  if { [regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index] } {
+  if { [regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index] && $index >= $first_port } {
     lappend scan_inputs [list $index $bterm]
-  } elseif { [regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index] } {
+  } elseif { [regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index] && $index >= $first_port } {
     lappend scan_outputs [list $index $bterm]
   }
 }
@@ -53,29 +55,45 @@ proc clock_root { net } {
 }
 
 # SCAN FLOPS
-set flops {}
 set domains [dict create]
 foreach inst [$block getInsts] {
   if { ![string match SDFH* [[$inst getMaster] getName]] } {
     continue
   }
   set root [clock_root [[$inst findITerm CLK] getNet]]
-  dict lappend domains $root [$inst getName]
   set box [$inst getBBox]
-  lappend flops [list $inst \
+  dict lappend domains $root [list $inst \
     [expr { double([$box xMin] + [$box xMax]) / 2 / $dbu }] \
     [expr { double([$box yMin] + [$box yMax]) / 2 / $dbu }]]
 }
-dict for {root names} $domains {
-  puts [format "Scan domain %-20s %6d flops" $root [llength $names]]
+dict for {root members} $domains {
+  puts [format "Scan domain %-20s %6d flops" $root [llength $members]]
 }
-if { [dict size $domains] != 1 || ![dict exists $domains core_clk] } {
-  utl::error FLW 942 "scan flops must all be on core_clk, found [dict keys $domains]"
+
+# CHAINS BY DOMAIN
+# SCAN_DOMAINS names each clock root with its number of chains, in port order. Every chain keeps to one domain.
+set domain_chains [expr { [info exists ::env(SCAN_DOMAINS)] ? $::env(SCAN_DOMAINS) : [list core_clk $chain_count] }]
+set listed 0
+foreach {root count} $domain_chains {
+  incr listed $count
 }
-set flop_count [llength $flops]
-set longest [expr { ($flop_count + $chain_count - 1) / $chain_count }]
-if { $longest > $max_length } {
-  utl::error FLW 943 "$flop_count flops in $chain_count chains need $longest a chain, over $max_length"
+if { $listed != $chain_count } {
+  utl::error FLW 946 "SCAN_DOMAINS gives $listed chains for $chain_count port pairs"
+}
+foreach root [dict keys $domains] {
+  if { ![dict exists $domain_chains $root] } {
+    utl::error FLW 942 "scan flops on [dict keys $domains], but only [dict keys $domain_chains] have chains"
+  }
+}
+foreach {root count} $domain_chains {
+  if { ![dict exists $domains $root] } {
+    utl::error FLW 942 "SCAN_DOMAINS names $root, which clocks no scan flop"
+  }
+  set members [dict get $domains $root]
+  set longest [expr { ([llength $members] + $count - 1) / $count }]
+  if { $longest > $max_length } {
+    utl::error FLW 943 "[llength $members] flops of $root in $count chains need $longest a chain, over $max_length"
+  }
 }
 
 proc first_stage { inst } {
@@ -84,30 +102,39 @@ proc first_stage { inst } {
 }
 
 # CHAIN ORDER
-# Each chain takes a vertical strip of the core, west to east in port order. It runs south along the
-# strip's west half and back north along its east half, so both ends lie near the north pin edge.
-set flops [lsort -real -index 1 $flops]
+# Each chain takes a vertical strip of its domain's flops, west to east in port order. It runs south along
+# the strip's west half and back north along its east half, so both ends lie near the north edge of the strip.
 set chains {}
-set start 0
-for { set chain 0 } { $chain < $chain_count } { incr chain } {
-  set length [expr { $flop_count / $chain_count + ($chain < $flop_count % $chain_count ? 1 : 0) }]
-  set strip [lrange $flops $start [expr { $start + $length - 1 }]]
-  incr start $length
-  set half [expr { $length / 2 }]
-  set south [lsort -real -decreasing -index 2 [lrange $strip 0 [expr { $half - 1 }]]]
-  set north [lsort -real -increasing -index 2 [lrange $strip $half end]]
-  set order [lmap entry [concat $south $north] { lindex $entry 0 }]
+set chain 0
+set flop_count 0
+set longest 0
+foreach {root count} $domain_chains {
+  set flops [lsort -real -index 1 [dict get $domains $root]]
+  set domain_count [llength $flops]
+  incr flop_count $domain_count
+  set start 0
+  for { set part 0 } { $part < $count } { incr part } {
+    set length [expr { $domain_count / $count + ($part < $domain_count % $count ? 1 : 0) }]
+    set longest [expr { max($longest, $length) }]
+    set strip [lrange $flops $start [expr { $start + $length - 1 }]]
+    incr start $length
+    set half [expr { $length / 2 }]
+    set south [lsort -real -decreasing -index 2 [lrange $strip 0 [expr { $half - 1 }]]]
+    set north [lsort -real -increasing -index 2 [lrange $strip $half end]]
+    set order [lmap entry [concat $south $north] { lindex $entry 0 }]
 
-  # A chain must not end on a synchronizer's first stage, so such a flop moves one place up.
-  set last [lindex $order end]
-  if { [first_stage $last] } {
-    set order [lreplace $order end-1 end $last [lindex $order end-1]]
-    puts "Chain $chain: synchronizer stage [$last getName] moved off the chain's end"
-    if { [first_stage [lindex $order end]] } {
-      utl::error FLW 945 "chain $chain ends on synchronizer stage [[lindex $order end] getName] either way"
+    # A chain must not end on a synchronizer's first stage, so such a flop moves one place up.
+    set last [lindex $order end]
+    if { [first_stage $last] } {
+      set order [lreplace $order end-1 end $last [lindex $order end-1]]
+      puts "Chain $chain: synchronizer stage [$last getName] moved off the chain's end"
+      if { [first_stage [lindex $order end]] } {
+        utl::error FLW 945 "chain $chain ends on synchronizer stage [[lindex $order end] getName] either way"
+      }
     }
+    lappend chains $order
+    incr chain
   }
-  lappend chains $order
 }
 
 # STITCHING
@@ -170,8 +197,15 @@ foreach order $chains scan_in $scan_inputs scan_out $scan_outputs {
     [$buffer findITerm $buffer_output] connect $net
     [$buffer findITerm $buffer_input] connect $previous
     set pin_box [$scan_out getBBox]
-    set x [expr { [$core xMin] + (([$pin_box xMin] - [$core xMin]) / $site_width) * $site_width }]
-    set y [expr { [$core yMax] - 2 * $row_height }]
+    set die [$block getDieArea]
+    if { [$pin_box xMin] <= [$die xMin] || [$pin_box xMax] >= [$die xMax] } {
+      # A pin on a side edge: the buffer sits in the row of the pin, next to that edge.
+      set x [expr { [$pin_box xMin] <= [$die xMin] ? [$core xMin] : [$core xMax] - 4 * $site_width }]
+      set y [expr { [$core yMin] + (([$pin_box yMin] - [$core yMin]) / $row_height) * $row_height }]
+    } else {
+      set x [expr { [$core xMin] + (([$pin_box xMin] - [$core xMin]) / $site_width) * $site_width }]
+      set y [expr { [$core yMax] - 2 * $row_height }]
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
   } else {

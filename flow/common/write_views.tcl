@@ -31,4 +31,18 @@ file mkdir $::env(VIEW_DIR)
 write_timing_model -library_name ris_bank_$corner -cell_name ris_bank $::env(VIEW_DIR)/ris_bank_$corner.lib
 if { [info exists ::env(VIEW_LEF)] } {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/ris_bank.lef
+
+  # The top's global router takes all of M7 away above an M6 obstruction in a macro, so the M6
+  # obstruction is dropped here and the top puts a routing blockage of its own over each partition.
+  set lef [open $::env(VIEW_DIR)/ris_bank.lef]
+  set text [read $lef]
+  close $lef
+  set start [string first "\n  OBS\n" $text]
+  set obstructions [string range $text $start end]
+  if { $start < 0 || [regsub {\n +LAYER M6 ;\n +RECT [^\n]*;} $obstructions {} obstructions] != 1 } {
+    utl::error FLW 962 "the abstract has no single M6 obstruction to drop"
+  }
+  set lef [open $::env(VIEW_DIR)/ris_bank.lef w]
+  puts -nonewline $lef "[string range $text 0 [expr { $start - 1 }]]$obstructions"
+  close $lef
 }

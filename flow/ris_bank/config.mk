@@ -69,6 +69,8 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(COMMON_FLOW)/pre_cts.tcl
+export CTS_HANG_MASTERS = fakeram_*
+export CTS_SDC = $(BANK_SDC)
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 
 # ROUTING

@@ -69,24 +69,58 @@ export TOP_M7_STRAP_PITCH = 21.6
 export TOP_M7_STRAP_OFFSET = 10.8
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
 
+# SCAN
+# Flops become scan flops once the floorplan exists and are stitched by location after global placement.
+# The top's own chains are scan_in and scan_out 192 to 199: seven on core_clk and the last on apb_clk.
+COMMON_FLOW = $(PROJECT_ROOT)/flow/common
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export SCAN_MAX_CHAIN_LENGTH = 250
+export SCAN_FIRST_PORT = 192
+export SCAN_DOMAINS = core_clk 7 apb_clk 1
+export SCAN_SYNC_MODULES = ris_*sync*
+export SCAN_SYNC_FIRST_STAGE = *first_stage*
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L A Y
+
 # PLACEMENT
+# Repair keeps 20% off the slew and capacitance limits, as in the partition.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 # Buffers from port buffering and repair join the supply nets only after a global_connect.
 export PLACE_DENSITY = 0.60
 export POST_RESIZE_TCL = $(TOP_FLOW)/repair_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/connect_supplies.tcl
+
+# CLOCK TREE
+# The partitions' clock pins stay on the tree, which balances them by the insertion delay in their views.
+# Timing repair waits for POST_CTS_TCL, which first reads the constraints again on the built tree.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(COMMON_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+export CTS_SDC = $(TOP_SDC)
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_layers.tcl
 
+# FINISH
+# The stream takes each partition's routed layout, which carries its SRAMs.
+BANK_GDS ?= $(PROJECT_ROOT)/build/ris_bank/results/asap7/ris_bank/base/6_final.gds
+export ADDITIONAL_GDS = $(BANK_GDS)
+export POST_FINAL_REPORT_TCL = $(COMMON_FLOW)/final_timing.tcl
+
 # STAGE PREREQUISITES
 # ORFS tracks the sources and some hook scripts by date, but not the settings, the abstract or the floorplan hook.
 # It defines RESULTS_DIR only after this file is read, so the path is spelt out here.
 TOP_RESULTS = $(or $(WORK_HOME),.)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
 $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil: $(TOP_SYNTH_MK) $(BANK_SLOW_LIB)
-$(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_FLOW)/config.mk $(PRE_FLOORPLAN_TCL) $(BANK_LEF) $(BANK_SLOW_LIB) $(BANK_FAST_LIB)
+$(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_FLOW)/config.mk $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(BANK_LEF) $(BANK_SLOW_LIB) $(BANK_FAST_LIB)
 $(TOP_RESULTS)/2_2_floorplan_macro.odb: $(TOP_FLOW)/config.mk
 $(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(TOP_FLOW)/config.mk
+$(TOP_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(TOP_RESULTS)/3_4_place_resized.odb: $(POST_RESIZE_TCL)
 $(TOP_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
+$(TOP_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
+$(TOP_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)

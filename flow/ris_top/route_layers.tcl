@@ -16,3 +16,18 @@ foreach band [list [list $west [expr { double([$die yMin]) / $dbu }] $east $sout
     set_global_routing_region_adjustment $band -layer $layer -adjustment 1.0
   }
 }
+
+# PARTITION M6
+# The abstract carries no M6 obstruction, so the partitions' own M6 wiring is kept clear here,
+# once the power grid is built.
+set m6 [[$block getTech] findLayer M6]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "ris_bank" } {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+# M7 holds only the straps and the straight bus wires over the rows, with no cell pins to reach.
+# With the platform's 0.25 derating, the requester and ingest buses still overflowed near the die edges.
+set_global_routing_layer_adjustment M7 0

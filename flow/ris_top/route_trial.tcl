@@ -5,8 +5,10 @@ load_design 3_place.odb 3_place.sdc
 # A short trial on the placed design, to size the spine.
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+set report_name $::env(REPORTS_DIR)/3_9_route_trial_congestion.rpt
+file delete -force $report_name
 global_route -allow_congestion -congestion_iterations 10 -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/3_9_route_trial_congestion.rpt
+  -congestion_report_file $report_name
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -53,14 +55,23 @@ foreach corner $::env(CORNERS) {
 
 # OVERFLOW BY REGION
 # The congestion report names every overflowing gcell, so it is summed here by row and spine.
-set report [open $::env(REPORTS_DIR)/3_9_route_trial_congestion.rpt]
+# The router writes no report when nothing overflows. Its congestion markers must then be absent too.
 set overflow [dict create south 0 spine 0 north 0]
-foreach {match amount y} [regexp -all -inline {overflow:(\d+)\s+bbox = \([\d.]+, ([\d.]+)\)} [read $report]] {
-  set y [expr { $y * $dbu }]
-  set region [expr { $y < $spine_bottom ? "south" : ($y < $spine_top ? "spine" : "north") }]
-  dict incr overflow $region $amount
+if { [file exists $report_name] } {
+  set report [open $report_name]
+  foreach {match amount y} [regexp -all -inline {overflow:(\d+)\s+bbox = \([\d.]+, ([\d.]+)\)} [read $report]] {
+    set y [expr { $y * $dbu }]
+    set region [expr { $y < $spine_bottom ? "south" : ($y < $spine_top ? "spine" : "north") }]
+    dict incr overflow $region $amount
+  }
+  close $report
+} else {
+  foreach category [$block getMarkerCategories] {
+    if { [$category getName] == "Global route" && [$category getMarkerCount] > 0 } {
+      utl::error FLW 963 "global route marked congestion but wrote no report"
+    }
+  }
 }
-close $report
 dict for {region amount} $overflow {
   puts [format "Overflow in the %-5s %8d" $region $amount]
 }

@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 TOP_WORK ?= $(TOP_PROJECT)/build/ris_top
 TOP_CORES ?= 4
 TOP_VARIANT ?= base
+PYTHON_EXE ?= python3
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk \
            WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(TOP_CORES)
 
@@ -38,6 +39,31 @@ top-report:
 top-image:
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/save_image.tcl RUN_LOG_NAME_STEM=3_9_save_image
 
+# CLOCK TREE, ROUTING AND FINISH
+TOP_RESULTS_DIR = $(TOP_WORK)/results/asap7/ris_top/$(TOP_VARIANT)
+TOP_REPORTS_DIR = $(TOP_WORK)/reports/asap7/ris_top/$(TOP_VARIANT)
+.PHONY: top-cts top-route top-final top-gds-check top-routed-image
+top-cts:
+	$(TOP_ORFS) cts
+
+top-route:
+	$(TOP_ORFS) route
+
+top-final:
+	$(TOP_ORFS) finish
+	$(MAKE) -f $(TOP_FLOW_DIR)/top.mk top-gds-check
+
+top-gds-check: $(TOP_REPORTS_DIR)/6_gds_vias.txt
+$(TOP_REPORTS_DIR)/6_gds_vias.txt: $(TOP_RESULTS_DIR)/6_final.gds $(TOP_PROJECT)/flow/common/gds_vias.py
+	$(PYTHON_EXE) $(TOP_PROJECT)/flow/common/gds_vias.py $< --top ris_top \
+	  --layers V1:21/0,V2:25/0,V3:35/0,V4:45/0,V5:55/0,V6:65/0 > $@.tmp || (cat $@.tmp; exit 1)
+	mv $@.tmp $@
+	cat $@
+
+top-routed-image: $(TOP_WORK)/ris_top_routed.png
+$(TOP_WORK)/ris_top_routed.png: $(TOP_RESULTS_DIR)/6_final.gds $(TOP_PROJECT)/flow/common/gds_image.py
+	$(PYTHON_EXE) $(TOP_PROJECT)/flow/common/gds_image.py $< $@
+
 top-route-trial:
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/route_trial.tcl RUN_LOG_NAME_STEM=3_9_route_trial
 
@@ -60,3 +86,24 @@ top-check-cases:
 	! $(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/check_place.tcl RUN_LOG_NAME_STEM=3_9_check_place_bad \
 	  CHECK_ODB=3_place.odb SDC_FILE=$(TOP_PROJECT)/tests/cases/ris_top_unmatched.sdc
 	$(call top_expect_failures,$(TOP_PROJECT)/tests/cases/ris_top_unmatched.sdc,$(TOP_LOGS)/3_9_check_place_bad.log)
+
+# SCAN SHIFT SIMULATION
+# The top's own chains do not pass through the partitions, which stand in as boxes with their outputs low.
+TOP_SIM = $(TOP_WORK)/scan_sim
+TOP_SIM_NETLIST ?= $(TOP_RESULTS_DIR)/6_final.v
+TOP_SIM_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_[LRS]*VT_TT_nldm_2*.lib*) \
+  $(TOP_PROJECT)/build/ris_bank/views/ris_bank_typical.lib
+TOP_SCAN_SIM = $(PYTHON_EXE) $(TOP_PROJECT)/scripts/scan_shift_sim.py --top ris_top --first-port 192 \
+  --clocks "core_clk apb_clk" --chains $(TOP_REPORTS_DIR)/scan_chains.rpt --libs "$(TOP_SIM_LIBS)"
+
+.PHONY: top-scan-sim top-scan-sim-case
+top-scan-sim: $(TOP_SIM)/pass.txt
+$(TOP_SIM)/pass.txt: $(TOP_SIM_NETLIST) $(TOP_REPORTS_DIR)/scan_chains.rpt $(TOP_PROJECT)/scripts/scan_shift_sim.py
+	$(TOP_SCAN_SIM) --netlist $< --work $(TOP_SIM)/good
+	touch $@
+
+# Two links swapped in a copy of the netlist must make the simulation fail.
+top-scan-sim-case: $(TOP_SIM_NETLIST)
+	mkdir -p $(TOP_SIM)
+	$(PYTHON_EXE) $(TOP_PROJECT)/tests/cases/scan_links_swapped.py $< $(TOP_SIM)/links_swapped.v
+	! $(TOP_SCAN_SIM) --netlist $(TOP_SIM)/links_swapped.v --work $(TOP_SIM)/links_swapped
