@@ -52,6 +52,11 @@ bank-gds-check-case: $(BANK_RESULTS)/6_final.gds
 	! $(PYTHON_EXE) $(FLOW_ROOT)/flow/common/gds_vias.py $(BANK_WORK)/cases/6_final_without_v2.gds > $(BANK_WORK)/cases/gds_vias.log
 	grep -q '^FAIL no V2 cuts' $(BANK_WORK)/cases/gds_vias.log
 
+# Utilization, macro places, pins and scan chains of the routed partition.
+.PHONY: bank-final-check
+bank-final-check:
+	$(BANK_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=6_check_floorplan CHECK_ODB=6_final.odb
+
 # VIEWS FOR THE TOP
 # Every view comes from one stage, 6_final unless BANK_VIEW_STAGE names an earlier routed one.
 BANK_VIEWS = $(BANK_WORK)/views

@@ -107,3 +107,10 @@ top-scan-sim-case: $(TOP_SIM_NETLIST)
 	mkdir -p $(TOP_SIM)
 	$(PYTHON_EXE) $(TOP_PROJECT)/tests/cases/scan_links_swapped.py $< $(TOP_SIM)/links_swapped.v
 	! $(TOP_SCAN_SIM) --netlist $(TOP_SIM)/links_swapped.v --work $(TOP_SIM)/links_swapped
+
+# FINAL LAYOUT
+# Utilization, channels, pin sides, macro orientation and routing layers of the routed top.
+.PHONY: top-final-check
+top-final-check:
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/scripts/check_top_floorplan.py RUN_LOG_NAME_STEM=6_9_check_floorplan \
+	  CHECK_ODB=6_final.odb
