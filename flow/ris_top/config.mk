@@ -104,6 +104,10 @@ export CTS_SDC = $(TOP_SDC)
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_layers.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_access.tcl
+export TOP_PIN_EDGE_BAND = 0.8
+# The router came down to about 190 violations by its eighth pass and then stayed there, at up to 14 minutes a pass.
+export DETAILED_ROUTE_END_ITERATION = 8
 
 # FINISH
 # The stream takes each partition's routed layout, which carries its SRAMs.
@@ -124,3 +128,4 @@ $(TOP_RESULTS)/3_4_place_resized.odb: $(POST_RESIZE_TCL)
 $(TOP_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(TOP_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
 $(TOP_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)
+$(TOP_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL)
