@@ -67,7 +67,7 @@ export TOP_M7_STRAP_WIDTH = 0.544
 export TOP_M7_STRAP_SPACING = 0.544
 export TOP_M7_STRAP_PITCH = 21.6
 export TOP_M7_STRAP_OFFSET = 10.8
-export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_prepare.tcl
 
 # SCAN
 # Flops become scan flops once the floorplan exists and are stitched by location after global placement.
