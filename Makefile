@@ -46,10 +46,10 @@ bench:
 
 # SIGN-OFF OF THE SOURCES
 function-bank:
-	$(SIGNOFF) run signoff/ris_bank.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_ris_bank
+	$(SIGNOFF) run signoff/ris_bank.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_ris_bank
 
 function-top:
-	$(SIGNOFF) run signoff/ris_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_ris_top
+	$(SIGNOFF) run signoff/ris_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_ris_top
 
 # PARTITION TO GLOBAL PLACEMENT
 bank-place: kit

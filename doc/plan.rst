@@ -273,6 +273,37 @@ The top gates its queue, crossbar and response registers by their valid bits, wi
 Full-load standard-cell power is small because only one bank filters at a time, so the idle target of 15% of full load leaves little room for ungated flops, clock trunks and leakage.
 The aim is at least 95% of flops behind gates.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``fadb6d4``, the last change to ``rtl/``.
+Both levels were taken to a routed GDS on it (runs R06 and R09).
+The only RTL change that those runs call for is a reset guard on the partition's simulation assertion, which adds no logic, and its reason is the failing gate-level runs of R09.
+Any later RTL change needs a reason from a report, a review or a failing test.
+
+The outlines that the 52% starting utilization and the floorplan give are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - die area (um2)
+     - core area (um2)
+   * - ``ris_bank``
+     - 168.858 x 113.940
+     - 164.538 x 109.620
+     - 19,239.7
+     - 18,036.7
+   * - ``ris_top``
+     - 700.218 x 277.830
+     - 700.218 x 277.830
+     - 194,541.6
+     - 194,541.6
+
+The top's core is its whole die, because the partitions reach its edges and the top logic keeps to the spine.
+
 Cell list
 ---------
 

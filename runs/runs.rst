@@ -6,7 +6,7 @@ WNS and TNS are setup at the slow corner (SS, 0.63 V, 100 C), hold is at the fas
 Area is standard-cell area without the SRAMs.
 A dash means that the stage did not produce the figure.
 
-Commits behind each run: R01 the partition flow of ``fe75408``, on the partition RTL that was committed afterwards in ``f5c610f``; R02 ``7e58bba``; R03 ``2f98ece``; R04 ``e4166cb``; R05 ``2bbcd00``; R06 ``501da2c`` for the database and ``f46f7f9`` for the recorded sign-off run; R07 ``8888fd0``; R08 trials on the database of R07, with scripts kept outside the repository.
+Commits behind each run: R01 the partition flow of ``fe75408``, on the partition RTL that was committed afterwards in ``f5c610f``; R02 ``7e58bba``; R03 ``2f98ece``; R04 ``e4166cb``; R05 ``2bbcd00``; R06 ``501da2c`` for the database and ``f46f7f9`` for the recorded sign-off run; R07 ``8888fd0``; R08 trials on the database of R07, with scripts kept outside the repository; R09 ``d14ea2f`` through global routing, ``1a59523`` for detailed routing and ``2d21f39`` for the finish stage and the sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -101,3 +101,13 @@ Commits behind each run: R01 the partition flow of ``fe75408``, on the partition
      - -
      - -
      - ``r08_top_route_probe.rst``
+   * - R09
+     - ``ris_top``
+     - GDS, sign-off (SIGNOFF FAIL)
+     - -276.5 (sign-off), +17.9 at global route
+     - -5,445
+     - +1.6
+     - 0 (global route), 93 router markers
+     - 13,300 (V6 spacing)
+     - 2,466
+     - ``r09_top_first_pass.rst``

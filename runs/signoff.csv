@@ -18,3 +18,10 @@ ris_bank,setup_slack_ns,0.025581
 ris_bank,synth_cells,26430
 ris_bank,timed_endpoints,34363
 ris_bank,wire_length_um,149638
+ris_top,cell_area_um2,2465.74
+ris_top,core_area_um2,194542
+ris_top,die_area_um2,194542
+ris_top,hold_slack_ns,0.001608
+ris_top,period_ns,0.9469
+ris_top,setup_slack_ns,-0.276461
+ris_top,synth_cells,10448
