@@ -85,19 +85,33 @@ own-checks own-checks-cases:
 
 # FULL REBUILD AND SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command and the project's own checks.
+# The top's flow needs only the partition's views, so with -j2 it runs beside the partition's sign-off.
+# A failing sign-off run or check does not stop the later ones. The target fails at the end if any did.
 SIGNOFF_FULL_CORES ?= 8
-
-.PHONY: signoff signoff-bank signoff-top
-signoff: signoff-bank signoff-top own-checks
-
-signoff-bank: kit
-	$(BANK_MAKE) bank-place bank-cts bank-route bank-final bank-views bank-scan-sim
-	$(KIT_MAKE) audit NETLIST=$(BANK_RESULTS_FINAL)/6_final.v
-	$(SIGNOFF) run signoff/ris_bank.toml -j $(SIGNOFF_FULL_CORES)
-
+SIGNOFF_STATUS = build/signoff_status
 TOP_RESULTS_FINAL = build/ris_top/results/asap7/ris_top/base
 
-signoff-top: signoff-bank
-	$(TOP_MAKE) top-place top-cts top-route top-final top-routed-image top-scan-sim top-scan-sim-case TOP_CORES=8
+.PHONY: signoff bank-build top-build signoff-bank signoff-top signoff-checks
+signoff: signoff-checks
+	@cat $(SIGNOFF_STATUS)/*
+	! grep -qv ' 0$$' $(SIGNOFF_STATUS)/*
+
+bank-build: kit
+	$(BANK_MAKE) bank-place bank-cts bank-route bank-final bank-views bank-scan-sim bank-scan-sim-case bank-final-check
+	$(KIT_MAKE) audit NETLIST=$(BANK_RESULTS_FINAL)/6_final.v
+
+top-build: bank-build
+	$(TOP_MAKE) top-place top-cts top-route top-final top-routed-image top-scan-sim top-scan-sim-case top-final-check \
+	  TOP_CORES=8
 	$(KIT_MAKE) audit NETLIST=$(TOP_RESULTS_FINAL)/6_final.v BLOCKS=ris_bank
-	$(SIGNOFF) run signoff/ris_top.toml -j $(SIGNOFF_FULL_CORES)
+
+signoff-bank: bank-build
+	mkdir -p $(SIGNOFF_STATUS)
+	$(SIGNOFF) run signoff/ris_bank.toml -j $(SIGNOFF_FULL_CORES); echo "signoff ris_bank $$?" > $(SIGNOFF_STATUS)/ris_bank
+
+signoff-top: top-build signoff-bank
+	$(SIGNOFF) run signoff/ris_top.toml -j $(SIGNOFF_FULL_CORES); echo "signoff ris_top $$?" > $(SIGNOFF_STATUS)/ris_top
+
+signoff-checks: signoff-top
+	$(CHECKS_MAKE) -k own-checks; echo "own checks $$?" > $(SIGNOFF_STATUS)/own_checks
+	$(CHECKS_MAKE) -k own-checks-cases; echo "own check cases $$?" > $(SIGNOFF_STATUS)/own_check_cases

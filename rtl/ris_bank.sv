@@ -140,6 +140,14 @@ module ris_bank
     .sram_rdata  (sram_rdata)
   );
 
+  // RESET SEEN
+  // Gate-level runs start from random register contents, so the plane check waits for a reset.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // PLANE MEMORIES
   for (genvar plane = 0; plane < NUM_PLANES; plane++) begin : g_plane
     ris_sram u_sram (
@@ -153,7 +161,8 @@ module ris_bank
 
     // A read and a write of one plane at one edge would return the old word
     // and violate the busy contract with the arbiter.
-    assert property (@(posedge core_clk) disable iff (!rst_n) !(plane_write[plane] && plane_read[plane]));
+    assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
+                     !(plane_write[plane] && plane_read[plane]));
   end
 
   // SCAN

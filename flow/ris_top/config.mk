@@ -97,15 +97,21 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/connect_supplies.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(COMMON_FLOW)/pre_cts.tcl
-export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export CTS_SDC = $(TOP_SDC)
+export TOP_CLOCK_LEAF_SPAN = 40
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Layer assignment by resistance keeps the long port and partition nets off M2. Without it, the nets that
+# repair had changed were rerouted on M2 after the stage's last timing, up to 320 um long.
+export ENABLE_RESISTANCE_AWARE = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_repair.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_access.tcl
 export TOP_PIN_EDGE_BAND = 0.8
+export TOP_DIE_EDGE_BAND = 1.2
 # The router came down to about 190 violations by its eighth pass and then stayed there, at up to 14 minutes a pass.
 export DETAILED_ROUTE_END_ITERATION = 8
 
@@ -126,6 +132,6 @@ $(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(TOP_FLOW)/config.mk
 $(TOP_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(TOP_RESULTS)/3_4_place_resized.odb: $(POST_RESIZE_TCL)
 $(TOP_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
-$(TOP_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
-$(TOP_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)
+$(TOP_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(COMMON_FLOW)/post_cts.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
 $(TOP_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL)

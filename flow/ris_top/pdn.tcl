@@ -15,7 +15,8 @@ add_pdn_stripe -grid top -layer M7 -width $::env(TOP_M7_STRAP_WIDTH) \
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 10.8
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The default V6 cuts under the M7 straps stand 34 nm apart, where the rules ask for 45 nm.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 
 # The default V8 array breaks the layout's wire rules, so the cuts get their own pitch.

@@ -2,9 +2,13 @@
 # The partitions' M5 pins lie on their edge facing the spine, and the detailed router reaches some of them
 # through a via to M6. The M6 blockage over each partition therefore stops short of that edge by a band
 # that the partition's own M6 wiring keeps clear of (its nearest M6 wire is 1.09 um from the edge).
+# The top's M7 pins on the north and south die edges are reached through M6 as well, over the partitions'
+# outer edge, so the blockage stops short of the die edge too (partition M6 keeps 1.68 um clear there).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr { round($::env(TOP_PIN_EDGE_BAND) * $dbu) }]
+set die_band [expr { round($::env(TOP_DIE_EDGE_BAND) * $dbu) }]
+set die [$block getDieArea]
 set m6 [[$block getTech] findLayer M6]
 
 foreach inst [$block getInsts] {
@@ -31,6 +35,12 @@ foreach inst [$block getInsts] {
   } else {
     utl::error FLW 971 "[$inst getName] has pins away from its top and bottom edges"
   }
+  if { [$box yMin] == [$die yMin] } {
+    set bottom [expr { $bottom + $die_band }]
+  }
+  if { [$box yMax] == [$die yMax] } {
+    set top [expr { $top - $die_band }]
+  }
 
   set replaced 0
   foreach obstruction [$block getObstructions] {
@@ -45,5 +55,6 @@ foreach inst [$block getInsts] {
     utl::error FLW 972 "[$inst getName] has $replaced M6 blockages of its own outline"
   }
   odb::dbObstruction_create $block $m6 [$box xMin] $bottom [$box xMax] $top
-  puts [format "M6 blockage over %s stops %.2f um short of its pin edge" [$inst getName] $::env(TOP_PIN_EDGE_BAND)]
+  puts [format "M6 blockage over %s spans %.3f to %.3f um" [$inst getName] [expr { double($bottom) / $dbu }] \
+    [expr { double($top) / $dbu }]]
 }
