@@ -7,9 +7,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 # A checkout laid anew keeps the build up to date, since inputs whose content is unchanged get back their earlier time.
 SETTLED := $(shell $(PYTHON) scripts/settle_mtimes.py)
 
-KIT_MAKE = $(MAKE) --no-print-directory -f flow/synth/kit.mk
-BANK_MAKE = $(MAKE) --no-print-directory -f flow/flow.mk
-TOP_MAKE = $(MAKE) --no-print-directory -f flow/ris_top/top.mk
+KIT_MAKE = $(MAKE) -j1 --no-print-directory -f flow/synth/kit.mk
+BANK_MAKE = $(MAKE) -j1 --no-print-directory -f flow/flow.mk
+TOP_MAKE = $(MAKE) -j1 --no-print-directory -f flow/ris_top/top.mk
 
 BANK_RESULTS_FINAL = build/ris_bank/results/asap7/ris_bank/base
 BANK_PLACED = $(BANK_RESULTS_FINAL)/3_place.odb
@@ -77,7 +77,7 @@ early-top: kit
 	$(SIGNOFF) run signoff/ris_top.toml --early $(TOP_EARLY_SYNTH) -j $(SIGNOFF_CORES) --out build/signoff/ris_top.early
 
 # PROJECT'S OWN CHECKS
-CHECKS_MAKE = $(MAKE) --no-print-directory -f flow/checks.mk
+CHECKS_MAKE = $(MAKE) -j1 --no-print-directory -f flow/checks.mk
 
 .PHONY: own-checks own-checks-cases
 own-checks own-checks-cases:
@@ -86,6 +86,7 @@ own-checks own-checks-cases:
 # FULL REBUILD AND SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command and the project's own checks.
 # The top's flow needs only the partition's views, so with -j2 it runs beside the partition's sign-off.
+# Each flow runs its own stages one at a time (-j1 on every sub-make).
 # A failing sign-off run or check does not stop the later ones. The target fails at the end if any did.
 SIGNOFF_FULL_CORES ?= 8
 SIGNOFF_STATUS = build/signoff_status
