@@ -24,6 +24,9 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
 # Their supply pins are M6 straps. The default V6 array is 34 nm apart where the rules ask for 45 nm.
+# The rows begin exactly one row halo from the partitions. A grid halo as deep would strip the M2 to M7 vias
+# off the spine's first and last rails and leave each fed at a single point, so it is half as deep.
+set grid_halo_y [expr { $::env(MACRO_ROWS_HALO_Y) / 2 }]
 define_pdn_grid -name bank -macro -cells ris_bank -voltage_domains CORE \
-  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+  -halo [list $::env(MACRO_ROWS_HALO_X) $grid_halo_y $::env(MACRO_ROWS_HALO_X) $grid_halo_y]
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
