@@ -242,6 +242,7 @@ The requester pins sit on the south edge, centred in port order, and reach the s
 Ingest and APB pins sit on the north edge, centred.
 Clock, reset and scan pins sit on the west and east edges at the spine.
 Signals route to M7, and M8 and M9 carry the power mesh.
+Global routing assigns layers by resistance, because the plain assignment put long port and partition nets on M2 for up to 320 um.
 
 The spine's horizontal load at its centre is about 512 return wires from each side, 184 ingest wires, the forward requests and the scan chains, about 860 wires across one cut.
 With M2, M4 and M6 at about 50 tracks per um and half of them usable, the spine needs about 35 um, so the first floorplan gives it 50 um, and global routing decides.
@@ -251,6 +252,7 @@ Power
 
 The partition has M1 and M2 rails and M5 and M6 straps, and its supply pins are its M6 straps, so M7 stays free for the top.
 The top's mesh is on M7, M8 and M9, and reaches the partitions' M6 pins through M7 straps placed between groups of bus wires.
+Every via array from M6 to M7 has a cut pitch of 0.078 um, since the default arrays break the V6 spacing rule.
 Each SRAM is taken as 3 mW.
 The 3% static drop is shared as 1.0% for the partition and 2.0% for the top, because the drops of the two levels add.
 The chip's grid feeds the top through its M9 straps (1.6 um wide, one VDD and one VSS strap every 43.2 um).
@@ -266,6 +268,10 @@ Each tap drives the clock pins of the north and south partition of its column an
 Every partition has the same insertion delay, read from its timing view, and the top balances its own flops against it.
 Skew across the hierarchy must stay within 100 ps, measured by the project's flat-timing script.
 
+The tree builder closes a branch once it holds 15 sinks, however far apart they lie.
+Along the spine that gave leaf nets over 250 um wide and clock-pin slews near 300 ps, against the 60 ps limit, and the corner partitions' clock pins hung 125 um from their buffer.
+After the tree is built, every leaf whose register, gate or partition pins spread over more than 40 um, or lie more than 40 um from its driver, gets one buffer for each 40 um group of them.
+
 Each partition gates its clock near its root in groups (beat register, filter and line buffer, plane writer, read port), and each line-buffer row has its own gate.
 Their enables come from registers on the ungated branch one cycle ahead, because the gates see an early clock.
 The beat registers are gated by ``ingest_valid`` in the partition and by ``s_axis_tvalid`` at the top.
@@ -276,9 +282,10 @@ The aim is at least 95% of flops behind gates.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``fadb6d4``, the last change to ``rtl/``.
+The RTL is frozen at commit ``fadb6d4``.
 Both levels were taken to a routed GDS on it (runs R06 and R09).
-The only RTL change that those runs call for is a reset guard on the partition's simulation assertion, which adds no logic, and its reason is the failing gate-level runs of R09.
+The only RTL change that those runs called for is a reset guard on the partition's simulation assertion, which adds no logic, and its reason is the failing gate-level runs of R09.
+It was made at commit ``bf7791f``, and the assertion now waits until the partition has seen its reset.
 Any later RTL change needs a reason from a report, a review or a failing test.
 
 The outlines that the 52% starting utilization and the floorplan give are these:

@@ -42,7 +42,7 @@ endif
 
 .PHONY: own-checks own-checks-cases flat-timing reset-sim reset-sim-netlist power-ratio gating-share
 
-own-checks: flat-timing reset-sim reset-sim-netlist power-ratio gating-share
+own-checks: flat-timing reset-sim reset-sim-netlist power-ratio gating-share top-ir partition-ir
 
 # PLACED VIEWS
 define placed_views
@@ -190,7 +190,7 @@ define expect_failures
 	diff $(2).expected $(2).found
 endef
 
-own-checks-cases: flat-timing-case reset-sim-case gating-share-case power-ratio-case
+own-checks-cases: flat-timing-case reset-sim-case gating-share-case power-ratio-case top-ir-case partition-ir-case
 
 .PHONY: flat-timing-case reset-sim-case gating-share-case power-ratio-case
 
@@ -232,3 +232,5 @@ power-ratio-case: $(VIEWS_READY) $(POWER_DIR)/idle.vcd $(POWER_DIR)/workload.vcd
 .PHONY: power-ratio-bank-case
 power-ratio-bank-case:
 	$(call power_level,ris_bank,$(BANK_NETLIST),ris_top_tb/dut/u_bank0,$(BANK_ODB),$(BANK_POWER_SPEF),$(CASES)/power_ratio_busy_idle.tcl,case)
+
+include $(CHECKS_ROOT)/flow/ir_checks.mk
