@@ -142,7 +142,9 @@ module ris_bank
 
   // RESET SEEN
   // Gate-level runs start from random register contents, so the plane check waits for a reset.
-  logic reset_seen = 1'b0;
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
 
   always_ff @(posedge core_clk)
     if (!rst_n)
