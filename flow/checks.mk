@@ -139,6 +139,7 @@ BENCH_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('
 IDLE_START_NS = 500
 
 $(POWER_BENCH): $(addprefix $(CHECKS_ROOT)/,$(RTL_FILES) $(BENCH_FILES)) $(CHECKS_ROOT)/scripts/power_dump.sv $(CHECKS_ROOT)/flow/checks.mk
+	mkdir -p $(POWER_DIR)
 	cd $(CHECKS_ROOT) && verilator --binary --timing --trace --timescale 1ns/1ps -Wno-fatal -j $(CHECKS_THREADS) \
 	  --top-module ris_top_tb -Mdir $(POWER_DIR)/obj -o ris_top_tb \
 	  $(RTL_FILES) tb/models/ICGx2_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv $(BENCH_FILES) scripts/power_dump.sv \
