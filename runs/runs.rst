@@ -6,7 +6,7 @@ WNS and TNS are setup at the slow corner (SS, 0.63 V, 100 C), hold is at the fas
 Area is standard-cell area without the SRAMs.
 A dash means that the stage did not produce the figure.
 
-Commits behind each run: R01 the partition flow of ``fe75408``, on the partition RTL that was committed afterwards in ``f5c610f``; R02 ``7e58bba``; R03 ``2f98ece``; R04 ``e4166cb``; R05 ``2bbcd00``; R06 ``501da2c`` for the database and ``f46f7f9`` for the recorded sign-off run; R07 ``8888fd0``; R08 trials on the database of R07, with scripts kept outside the repository; R09 ``d14ea2f`` through global routing, ``1a59523`` for detailed routing and ``2d21f39`` for the finish stage and the sign-off run.
+Commits behind each run: R01 the partition flow of ``fe75408``, on the partition RTL that was committed afterwards in ``f5c610f``; R02 ``7e58bba``; R03 ``2f98ece``; R04 ``e4166cb``; R05 ``2bbcd00``; R06 ``501da2c`` for the database and ``f46f7f9`` for the recorded sign-off run; R07 ``8888fd0``; R08 trials on the database of R07, with scripts kept outside the repository; R09 ``d14ea2f`` through global routing, ``1a59523`` for detailed routing and ``2d21f39`` for the finish stage and the sign-off run; R10 trials on the databases of R09, with scripts kept outside the repository, adopted in ``bf7791f`` and ``aed5bff``; R11 ``make -j2 signoff`` from a clean clone of ``4cef9f5``, with the power-ratio and drop checks run afterwards at ``b25c8ca``.
 
 .. list-table::
    :header-rows: 1
@@ -111,3 +111,23 @@ Commits behind each run: R01 the partition flow of ``fe75408``, on the partition
      - 13,300 (V6 spacing)
      - 2,466
      - ``r09_top_first_pass.rst``
+   * - R10
+     - ``ris_top``
+     - trials on R09's databases
+     - -30.5 (global route, layer assignment by resistance)
+     - -70.5
+     - -
+     - 0
+     - -
+     - -
+     - ``r10_top_trials.rst``
+   * - R11
+     - both
+     - ``make signoff`` from a clean checkout: GDS, sign-off, own checks
+     - +25.6 (bank), -43.3 (top, sign-off)
+     - -586
+     - +11.1
+     - 0 (global route), 391 router markers
+     - 10 (sampled windows)
+     - 4,927 (bank), 2,452 (top)
+     - ``r11_full_rebuild.rst``
