@@ -89,7 +89,10 @@ export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L A Y
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 # Buffers from port buffering and repair join the supply nets only after a global_connect.
-export PLACE_DENSITY = 0.60
+# The ports, arbiters and crossbars gather at the spine centre. At a density of 0.60 they filled 20 by 10 um
+# windows there to 62% after routing, and the router left its markers in them (R11, R12). At 0.35 they
+# spread to about 40% at global routing, with the spine's two ends still nearly empty.
+export PLACE_DENSITY = 0.35
 export POST_RESIZE_TCL = $(TOP_FLOW)/repair_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/connect_supplies.tcl
 
@@ -116,6 +119,10 @@ export TOP_BANK_CLOCK_ADVANCE = 15
 export TOP_CLOCK_DELAY_STEP = 18
 export TOP_CLOCK_SMALL_DELAY = BUFx2_ASAP7_75t_L 24
 export TOP_CTS_HOLD_REPAIR = 1
+# Clock gates whose enable has less setup slack than this after the balance, at the slow corner with placement
+# parasitics, get their branch's chain in front of them (post_cts.tcl). Those estimates read about 45 ps
+# worse than sign-off in R12.
+export TOP_GATE_SETUP_MARGIN = 40
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
@@ -125,6 +132,15 @@ export MAX_ROUTING_LAYER = M7
 export ENABLE_RESISTANCE_AWARE = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_repair.tcl
+# The partitions' clock pins are set again on the global routes, and the stage's repair runs after that,
+# in the same hook. The partition's registers spread from 52 ps before to 31 ps after their median (read flat,
+# R12); the skew limit is the specification's 100 ps, and the margin covers the step from global routes to
+# extraction. A small buffer in front of a partition's clock pin added 37 ps on the global routes.
+export SKIP_INCREMENTAL_REPAIR = 1
+export TOP_BANK_CLOCK_SPREAD = 52 31
+export TOP_SKEW_LIMIT = 100
+export TOP_SKEW_MARGIN = 8
+export TOP_BANK_PIN_STEP = 36
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_access.tcl
 export TOP_PIN_EDGE_BAND = 0.8
 export TOP_DIE_EDGE_BAND = 1.2

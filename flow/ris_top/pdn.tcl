@@ -13,7 +13,9 @@ add_pdn_stripe -grid top -layer M7 -width $::env(TOP_M7_STRAP_WIDTH) \
   -spacing $::env(TOP_M7_STRAP_SPACING) -pitch $::env(TOP_M7_STRAP_PITCH) \
   -offset $::env(TOP_M7_STRAP_OFFSET)
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid top -layer M9 -width 6.4 -spacing 1.6 -pitch 43.2 -offset 10.8
+# The rules allow M9 no wider than 2.0 um (M9.W.5), so M9 repeats M8's straps: the same metal as one
+# 6.4 um pair every 43.2 um, in four narrow pairs.
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 10.8
 add_pdn_connect -grid top -layers {M1 M2}
 # The default V6 cuts under the M7 straps stand 34 nm apart, where the rules ask for 45 nm.
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078

@@ -316,7 +316,15 @@ proc add_delay { net added } {
       set lag [expr { $::sink_lag([[$iterm getInst] getName]) - $added }]
     }
     switch $kind {
-      tree { add_delay $child $added }
+      tree {
+        # A clock gate in the lifted set takes its branch's chain in front of itself.
+        if { [info exists ::lift_gate([[$iterm getInst] getName])] } {
+          set extra [insert_chain $net [list [sta_pin $iterm]] [expr { $::clock_lag([$child getName]) - $added }]]
+          add_delay $child [expr { $added + $extra }]
+        } else {
+          add_delay $child $added
+        }
+      }
       register {
         lappend registers [sta_pin $iterm]
         set register_lag [expr { min($register_lag, $lag) }]
@@ -329,24 +337,82 @@ proc add_delay { net added } {
 
 # The target is the latest arrival before the first pass, so that chains that come out long do not
 # raise it in the passes after. Chain lengths are rounded down, and the later passes add what is missing.
-foreach pass {1 2 3} {
-  estimate_parasitics -placement
-  set arrivals [lsort -real -index 0 [collect_arrivals $clock_root]]
-  if { $pass == 1 } {
-    set target [lindex $arrivals end 0]
+proc balance_passes { } {
+  foreach pass {1 2 3} {
+    estimate_parasitics -placement
+    set arrivals [lsort -real -index 0 [collect_arrivals $::clock_root]]
+    if { ![info exists ::balance_target] } {
+      set ::balance_target [lindex $arrivals end 0]
+    }
+    set before $::delay_buffers
+    array unset ::clock_lag
+    array unset ::sink_lag
+    measure_lag $::clock_root $::balance_target
+    add_delay $::clock_root 0
+    detailed_placement
+    puts [format "Balance pass %d: %d registers from %.1f to %.1f ps, target %.1f ps, %d buffers added" $pass \
+      [llength $arrivals] [lindex $arrivals 0 0] [lindex $arrivals end 0] $::balance_target \
+      [expr { $::delay_buffers - $before }]]
   }
-  set before $::delay_buffers
-  array unset ::clock_lag
-  array unset ::sink_lag
-  measure_lag $clock_root $target
-  add_delay $clock_root 0
-  detailed_placement
-  puts [format "Balance pass %d: %d registers from %.1f to %.1f ps, target %.1f ps, %d buffers added" $pass \
-    [llength $arrivals] [lindex $arrivals 0 0] [lindex $arrivals end 0] $target [expr { $::delay_buffers - $before }]]
 }
+set ::clock_root $clock_root
+balance_passes
+
+# CLOCK GATES LIFTED
+# Where a clock gate's branch is early as a whole, the chain that evens it out may stand below the gate, or the
+# tree builder's own delay buffers do, and the gate's clock pin then runs ahead of its registers by that much.
+# Its enable loses as much of its setup window (R12: 243 ps on a port's response gate, the worst path of the
+# top). Each gate whose enable has less setup slack than TOP_GATE_SETUP_MARGIN after the balance is lifted:
+# the balance is taken out and done again, with the chain of a lifted gate's branch in front of the gate.
+# The chains of the other gates stay below them, where they stop in idle.
+array unset ::lift_gate
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    set slack [get_property [get_pins "[$inst getName]/ENA"] slack_max]
+    if { $slack < $::env(TOP_GATE_SETUP_MARGIN) } {
+      set ::lift_gate([$inst getName]) $slack
+    }
+  }
+}
+puts "Clock gates to lift: [array size ::lift_gate]"
+foreach name [lsort [array names ::lift_gate]] {
+  puts [format "  %s: enable slack %.1f ps" $name $::lift_gate($name)]
+}
+if { [array size ::lift_gate] > 0 } {
+  set chains {}
+  foreach inst [$block getInsts] {
+    if { [string match clkdelay_* [lindex [split [$inst getName] /] end]] } {
+      lappend chains $inst
+    }
+  }
+  set undone 0
+  foreach inst $chains {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst getFirstOutput] getNet]
+    foreach iterm [$output_net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr undone
+  }
+  puts "Balance taken out: $undone buffers"
+  balance_passes
+}
+
 estimate_parasitics -placement
 set arrivals [lsort -real -index 0 [collect_arrivals $clock_root]]
-puts [format "Balanced with %d buffers: %d registers from %.1f to %.1f ps" $::delay_buffers [llength $arrivals] \
+set chain_buffers 0
+foreach inst [$block getInsts] {
+  if { [string match clkdelay_* [lindex [split [$inst getName] /] end]] } {
+    incr chain_buffers
+  }
+}
+puts [format "Balanced with %d buffers: %d registers from %.1f to %.1f ps" $chain_buffers [llength $arrivals] \
   [lindex $arrivals 0 0] [lindex $arrivals end 0]]
 foreach entry [concat [lrange $arrivals 0 2] [lrange $arrivals end-2 end]] {
   puts [format "  %s at %.1f ps" [lindex $entry 1] [lindex $entry 0]]
