@@ -90,7 +90,7 @@ own-checks own-checks-cases:
 # A failing sign-off run or check does not stop the later ones. The target fails at the end if any did.
 SIGNOFF_FULL_CORES ?= 8
 SIGNOFF_STATUS = build/signoff_status
-TOP_RESULTS_FINAL = build/ris_top/results/asap7/ris_top/base
+TOP_RESULTS_FINAL = build/ris_top/results/asap7/ris_top/eco
 
 .PHONY: signoff bank-build top-build signoff-bank signoff-top signoff-checks
 signoff: signoff-checks
@@ -102,8 +102,8 @@ bank-build: kit
 	$(KIT_MAKE) audit NETLIST=$(BANK_RESULTS_FINAL)/6_final.v
 
 top-build: bank-build
-	$(TOP_MAKE) top-place top-cts top-route top-final top-routed-image top-scan-sim top-scan-sim-case top-final-check \
-	  TOP_CORES=8
+	$(TOP_MAKE) top-place top-cts top-route top-eco TOP_CORES=8
+	$(TOP_MAKE) top-routed-image top-scan-sim top-scan-sim-case top-final-check TOP_VARIANT=eco TOP_CORES=8
 	$(KIT_MAKE) audit NETLIST=$(TOP_RESULTS_FINAL)/6_final.v BLOCKS=ris_bank
 
 signoff-bank: bank-build

@@ -147,6 +147,12 @@ export TOP_DIE_EDGE_BAND = 1.2
 # The router came down to about 190 violations by its eighth pass and then stayed there, at up to 14 minutes a pass.
 export DETAILED_ROUTE_END_ITERATION = 8
 
+# ECO ON THE ROUTED DATABASE
+# eco.tcl (top.mk, top-eco) swaps cells' Vt on the routed database, on its own extraction: drivers over the
+# flow's slew target, then data cells on paths under the setup margin, as long as hold keeps its margin (ps).
+export TOP_ECO_SETUP_MARGIN = 10
+export TOP_ECO_HOLD_MARGIN = 5
+
 # FINISH
 # The stream takes each partition's routed layout, which carries its SRAMs.
 BANK_GDS ?= $(PROJECT_ROOT)/build/ris_bank/results/asap7/ris_bank/base/6_final.gds

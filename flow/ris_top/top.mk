@@ -64,6 +64,26 @@ top-routed-image: $(TOP_WORK)/ris_top_routed.png
 $(TOP_WORK)/ris_top_routed.png: $(TOP_RESULTS_DIR)/6_final.gds $(TOP_PROJECT)/flow/common/gds_image.py
 	$(PYTHON_EXE) $(TOP_PROJECT)/flow/common/gds_image.py $< $@
 
+# ECO ON THE ROUTED DATABASE
+# The routed database is repaired on its own extraction in the variant eco (eco.tcl), by Vt swaps alone, and
+# that variant then finishes as the main flow does. Sign-off and the final checks read it.
+TOP_ECO_VARIANT ?= eco
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ris_top/$(TOP_ECO_VARIANT)
+TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/ris_top/$(TOP_ECO_VARIANT)
+TOP_ECO_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk \
+               WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_ECO_VARIANT) NUM_CORES=$(TOP_CORES)
+.PHONY: top-eco
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS_DIR)/5_2_route.odb $(TOP_RESULTS_DIR)/5_1_grt.sdc $(TOP_FLOW_DIR)/eco.tcl
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS)
+	cp $(TOP_RESULTS_DIR)/5_2_route.odb $(TOP_ECO_RESULTS)/5_2_route_base.odb
+	cp $(TOP_RESULTS_DIR)/5_1_grt.sdc $(TOP_ECO_RESULTS)/
+	cp $(TOP_REPORTS_DIR)/scan_chains.rpt $(TOP_ECO_REPORTS)/
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(TOP_ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(TOP_ECO_ORFS) do-gds
+	$(MAKE) -f $(TOP_FLOW_DIR)/top.mk top-gds-check TOP_VARIANT=$(TOP_ECO_VARIANT)
+
 top-route-trial:
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/route_trial.tcl RUN_LOG_NAME_STEM=3_9_route_trial
 
