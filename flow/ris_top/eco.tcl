@@ -6,8 +6,35 @@
 # SL, L and R flavours share their layout but for the implant, so no wire moves and nothing is routed again.
 # Repair that adds or moves cells needs global routes, which a routed database no longer holds (RSZ-0074),
 # and global routing it again made the detailed router route every net anew.
+#
+# Two sessions: ECO_PHASE=plan extracts, decides the swaps and writes them to eco_swaps.txt; ECO_PHASE=apply
+# makes them on the routed database as it came. The extraction takes the router's patches off the wires in
+# memory, so a database written after it loses them (R13: 11,476 M2 minimum-area markers).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_base.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+set swap_file $::env(RESULTS_DIR)/eco_swaps.txt
+
+if { $::env(ECO_PHASE) == "apply" } {
+  set stream [open $swap_file r]
+  set count 0
+  while { [gets $stream line] >= 0 } {
+    lassign $line inst_name master_name
+    set inst [$block findInst $inst_name]
+    set master [[ord::get_db] findMaster $master_name]
+    if { $inst == "NULL" || $master == "NULL" } {
+      utl::error FLW 981 "ECO: cannot swap $inst_name to $master_name"
+    }
+    $inst swapMaster $master
+    incr count
+  }
+  close $stream
+  puts "ECO: $count swaps made on the routed database"
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  exit
+}
+
+source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
@@ -17,7 +44,6 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-set block [ord::get_db_block]
 
 proc report_eco { label } {
   puts "$label"
@@ -42,6 +68,10 @@ proc read_extraction { } {
 }
 read_extraction
 report_eco "Routed database, extracted"
+set before_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set before_masters [$inst getName] [[$inst getMaster] getName]
+}
 
 proc vt_twin { master vt } {
   set base [regsub {_(SL|L|R)$} [$master getName] ""]
@@ -166,4 +196,148 @@ for { set round 1 } { $round <= 12 } { incr round } {
 puts "ECO: $vt_swaps cells made faster on setup paths"
 report_eco "After the Vt repair"
 
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+# PARTITION CLOCKS
+# The partitions' clock pins read 12 to 62 ps earlier on the routed top than on the global routes that set
+# them (R13), and not by the same amount, so the skew across the hierarchy missed its limit. Each partition's
+# buffers that feed partitions alone are traded here between L and R, towards the top's latest register less
+# TOP_SKEW_LIMIT, TOP_BANK_CLOCK_SPREAD's early part and TOP_SKEW_MARGIN: one swap a round, the one that most
+# lowers the partitions' summed squared errors, as long as hold keeps its floor and the worst setup slack
+# does not fall. Without that guard, R13's partitions 3 and 7 came 21 ps later, which brought the skew from
+# 129 to about 108 ps but took setup from -38.4 to -59.8 ps on their plane_busy paths.
+proc bank_pin_arrival { inst } {
+  return [get_property [get_pins "[$inst getName]/core_clk"] arrival_max_rise]
+}
+
+# Buffers above a partition's clock pin whose branch feeds partitions alone, nearest first: a swap in one of
+# them moves every partition below it and no register of the top.
+proc partition_branch { net } {
+  set banks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] } {
+      lappend banks [$inst getName]
+    } elseif { [string match BUF* [[$inst getMaster] getName]] } {
+      set below [partition_branch [[$inst getFirstOutput] getNet]]
+      if { $below == "" } {
+        return ""
+      }
+      lappend banks {*}$below
+    } else {
+      return ""
+    }
+  }
+  return $banks
+}
+
+proc bank_buffers { inst } {
+  set buffers {}
+  set net [[$inst findITerm core_clk] getNet]
+  while { [llength $buffers] < 8 } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set buffer [$driver getInst]
+    set banks [partition_branch [[$buffer getFirstOutput] getNet]]
+    if { $banks == "" } {
+      break
+    }
+    lappend buffers [list $buffer $banks]
+    set net [[$buffer findITerm A] getNet]
+  }
+  return $buffers
+}
+
+# The latest register of the top: the apb_clk registers run some 500 ps earlier and do not reach it.
+proc top_latest_register { } {
+  set latest -1e9
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [regexp {^(DF|SDF)} [[$inst getMaster] getName]] } {
+      set latest [expr { max($latest, [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]) }]
+    }
+  }
+  return $latest
+}
+
+lassign $::env(TOP_BANK_CLOCK_SPREAD) bank_early bank_late
+set latest [top_latest_register]
+set target [expr { $latest - ($::env(TOP_SKEW_LIMIT) - $bank_early - $::env(TOP_SKEW_MARGIN)) }]
+puts [format "ECO: top registers up to %.1f ps; partition median target %.1f ps" $latest $target]
+set banks {}
+set candidates [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend banks $inst
+    foreach entry [bank_buffers $inst] {
+      dict set candidates [[lindex $entry 0] getName] $entry
+    }
+  }
+}
+proc bank_errors { banks target } {
+  set errors {}
+  foreach inst $banks {
+    lappend errors [expr { [bank_pin_arrival $inst] + $::env(TOP_BANK_CLOCK_LATENCY) - $target }]
+  }
+  return $errors
+}
+proc error_cost { errors } {
+  set cost 0.0
+  foreach error $errors {
+    set cost [expr { $cost + $error * $error }]
+  }
+  return $cost
+}
+set setup_floor [expr { [sta::time_sta_ui [sta::worst_slack_cmd max]] - 0.5 }]
+set start [bank_errors $banks $target]
+set cost [error_cost $start]
+set bank_swaps 0
+for { set round 0 } { $round < 24 } { incr round } {
+  set best ""
+  set best_cost $cost
+  dict for {name entry} $candidates {
+    set buffer [lindex $entry 0]
+    set master [$buffer getMaster]
+    foreach vt {L R} {
+      set twin [vt_twin $master $vt]
+      if { $twin == $master || ![twin_allowed $twin] } {
+        continue
+      }
+      $buffer swapMaster $twin
+      set trial [error_cost [bank_errors $banks $target]]
+      if { $trial < $best_cost - 1.0 && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $hold_floor
+           && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $setup_floor } {
+        set best [list $buffer $twin]
+        set best_cost $trial
+      }
+      $buffer swapMaster $master
+    }
+  }
+  if { $best == "" } {
+    break
+  }
+  [lindex $best 0] swapMaster [lindex $best 1]
+  set cost $best_cost
+  incr bank_swaps
+}
+foreach inst $banks error $start {
+  puts [format "ECO: %s register median %.1f ps, %.1f ps before" [$inst getName] \
+    [expr { [bank_pin_arrival $inst] + $::env(TOP_BANK_CLOCK_LATENCY) }] [expr { $error + $target }]]
+}
+puts "ECO: $bank_swaps swaps in the partitions' chains"
+report_eco "After the partition clocks"
+
+# The swaps, for the apply session.
+set stream [open $swap_file w]
+set swaps 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before_masters $name] && [dict get $before_masters $name] != [[$inst getMaster] getName] } {
+    puts $stream [list $name [[$inst getMaster] getName]]
+    incr swaps
+  }
+}
+close $stream
+puts "ECO: $swaps swaps written to $swap_file"

@@ -79,7 +79,8 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS_DIR)/5_2_route.odb $(TOP_RESULTS_D
 	cp $(TOP_RESULTS_DIR)/5_2_route.odb $(TOP_ECO_RESULTS)/5_2_route_base.odb
 	cp $(TOP_RESULTS_DIR)/5_1_grt.sdc $(TOP_ECO_RESULTS)/
 	cp $(TOP_REPORTS_DIR)/scan_chains.rpt $(TOP_ECO_REPORTS)/
-	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_plan ECO_PHASE=plan
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_apply ECO_PHASE=apply
 	$(TOP_ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 	$(TOP_ECO_ORFS) do-gds
 	$(MAKE) -f $(TOP_FLOW_DIR)/top.mk top-gds-check TOP_VARIANT=$(TOP_ECO_VARIANT)
