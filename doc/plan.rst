@@ -255,11 +255,11 @@ The top's mesh is on M7, M8 and M9, and reaches the partitions' M6 pins through 
 Every via array from M6 to M7 has a cut pitch of 0.078 um, since the default arrays break the V6 spacing rule.
 Each SRAM is taken as 3 mW.
 The 3% static drop is shared as 1.0% for the partition and 2.0% for the top, because the drops of the two levels add.
-The top's M7 straps are 0.288 um wide in pairs every 10.8 um, its M8 straps 1.6 um every 10.8 um, and its M9 straps 6.4 um every 43.2 um.
+The top's M7 straps are 0.288 um wide in pairs every 10.8 um, and its M8 and M9 straps 1.6 um in pairs every 10.8 um.
 The spine's cells drop mostly along their M1 and M2 rails between M7 straps, which is why the M7 pitch is short.
-The rules limit M9 to 2.0 um of width (M9.W.5), which the 6.4 um straps break, so the same metal must be laid as several straps of at most 2.0 um.
-The chip's grid feeds the top through its M9 straps, one VDD and one VSS strap every 43.2 um.
-For the drop analysis each M9 strap is taken as fed at three points, at the spine centre and 86.4 um above and below it, rather than along its whole length.
+The rules limit M9 to 2.0 um of width (M9.W.5), so M9 carries the metal of one 6.4 um pair every 43.2 um as four narrow pairs.
+The chip's bumps feed the top through its M9 straps: one bump of each rail every 43.2 um along the die, in three rows at the spine centre and 86.4 um above and below it.
+For the drop analysis each bump is a 16 um square over the M9 strap of its rail, and feeds that strap at three points along it inside the bump.
 The partition's M6 straps are fed only where the top's M7 straps land, and none land under the requester bus, so an edge SRAM of a middle south partition can draw its current along tens of microns of M6.
 The partition's drop must therefore be analysed with its supplies fed only at those landing points, for the worst of the eight positions, and not over the whole of its M6 straps as a stand-alone run assumes.
 

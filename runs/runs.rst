@@ -6,7 +6,7 @@ WNS and TNS are setup at the slow corner (SS, 0.63 V, 100 C), hold is at the fas
 Area is standard-cell area without the SRAMs.
 A dash means that the stage did not produce the figure.
 
-Commits behind each run: R01 the partition flow of ``fe75408``, on the partition RTL that was committed afterwards in ``f5c610f``; R02 ``7e58bba``; R03 ``2f98ece``; R04 ``e4166cb``; R05 ``2bbcd00``; R06 ``501da2c`` for the database and ``f46f7f9`` for the recorded sign-off run; R07 ``8888fd0``; R08 trials on the database of R07, with scripts kept outside the repository; R09 ``d14ea2f`` through global routing, ``1a59523`` for detailed routing and ``2d21f39`` for the finish stage and the sign-off run; R10 trials on the databases of R09, with scripts kept outside the repository, adopted in ``bf7791f`` and ``aed5bff``; R11 ``make -j2 signoff`` from a clean clone of ``4cef9f5``, with the power-ratio and drop checks run afterwards at ``b25c8ca``; R12 the top rebuilt from its floorplan in the working build at ``e949a1a``, with trials on the placed databases of R11 and R12, its sign-off run and the own checks on the partition of R11.
+Commits behind each run: R01 the partition flow of ``fe75408``, on the partition RTL that was committed afterwards in ``f5c610f``; R02 ``7e58bba``; R03 ``2f98ece``; R04 ``e4166cb``; R05 ``2bbcd00``; R06 ``501da2c`` for the database and ``f46f7f9`` for the recorded sign-off run; R07 ``8888fd0``; R08 trials on the database of R07, with scripts kept outside the repository; R09 ``d14ea2f`` through global routing, ``1a59523`` for detailed routing and ``2d21f39`` for the finish stage and the sign-off run; R10 trials on the databases of R09, with scripts kept outside the repository, adopted in ``bf7791f`` and ``aed5bff``; R11 ``make -j2 signoff`` from a clean clone of ``4cef9f5``, with the power-ratio and drop checks run afterwards at ``b25c8ca``; R12 the top rebuilt from its floorplan in the working build at ``e949a1a``, with trials on the placed databases of R11 and R12, its sign-off run and the own checks on the partition of R11. R13 the top rebuilt from its floorplan in the working build with the flow of ``e0639e4`` through detailed routing and the ECO stage of ``5b023cd``, with trials on the placed and routed databases of R12 and R13 kept outside the repository, its sign-off run and the own checks on the partition of R11.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +141,13 @@ Commits behind each run: R01 the partition flow of ``fe75408``, on the partition
      - 44 (sampled windows), 32 of them M9 width
      - 2,551 (top)
      - ``r12_top_clock_balance.rst``
+   * - R13
+     - ``ris_top``
+     - GDS after a Vt-only ECO, sign-off (SIGNOFF OPEN), own checks
+     - -38.4 (sign-off), -31.1 at global route
+     - -389
+     - +6.4
+     - 0 (global route), 26 router markers
+     - 0 (sampled windows)
+     - 2,491 (top)
+     - ``r13_top_spread.rst``
