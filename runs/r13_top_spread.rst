@@ -155,7 +155,9 @@ routing, power, IR drop, LVS and slack failed, each under its row in ``signoff/p
      - 0.361%, 0.394%
 
 The floorplan check, the scan shift simulation of all eight chains and its broken-chain case, and the cell audit
-(19,647 logic cells, no SLVT, none off the list) passed on the ECO variant. Power and IR drop still stop on the
+(19,647 logic cells, no SLVT, none off the list) passed on the ECO variant. The own checks' bad-input cases ran
+again on R13's views and each failed with exactly the lines it lists; the top's feed-point case now puts its
+misplaced VDD point 4.8 um east of a VDD strap, between two straps of the new M9 pattern. Power and IR drop still stop on the
 locked SRAM power entry at the top with signoff 1.6d, tried again in this run.
 
 Skew across the hierarchy
