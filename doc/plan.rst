@@ -335,6 +335,7 @@ The approved list is derived at build time from the installed kit by removal onl
 It removes every cell with a fractional drive, every AOI and OAI cell with a three-high stack together with the AO and OA cells built on such a stage, and every SLVT flop, latch and clock gate.
 Physical-only cells (tap, filler, decap, tie) are not logic cells.
 SLVT combinational cells are held to 32% of instances at each level.
+The top is synthesized and placed from LVT and RVT cells only, because synthesis with SLVT filled its crossbars with SLVT beyond that share; only its ECO after routing takes single combinational cells and clock buffers on failing paths to their SLVT twin.
 The list feeds the don't-use list of synthesis, clock tree, repair and fill, and an audit counts every instance of each final netlist against it.
 
 Scan

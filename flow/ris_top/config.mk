@@ -144,14 +144,19 @@ export TOP_BANK_PIN_STEP = 36
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_access.tcl
 export TOP_PIN_EDGE_BAND = 0.8
 export TOP_DIE_EDGE_BAND = 1.2
-# The router came down to about 190 violations by its eighth pass and then stayed there, at up to 14 minutes a pass.
-export DETAILED_ROUTE_END_ITERATION = 8
+# R13's router stood at 26 markers after its seventh and eighth passes, all on the M7 straps' via stacks at the
+# spine centre, and its first stubborn-tiles pass (the ninth) cleared them in 12 minutes (R14). The router stops
+# as soon as no marker is left.
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # ECO ON THE ROUTED DATABASE
 # eco.tcl (top.mk, top-eco) swaps cells' Vt on the routed database, on its own extraction: drivers over the
 # flow's slew target, then data cells on paths under the setup margin, as long as hold keeps its margin (ps).
 export TOP_ECO_SETUP_MARGIN = 10
 export TOP_ECO_HOLD_MARGIN = 5
+# Clock buffers above the top's latest registers are made faster where every register below them lies within
+# this window of the latest (ps), so that no earlier register moves further from the others.
+export TOP_ECO_LATE_WINDOW = 15
 
 # FINISH
 # The stream takes each partition's routed layout, which carries its SRAMs.

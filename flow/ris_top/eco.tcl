@@ -10,9 +10,18 @@
 # Two sessions: ECO_PHASE=plan extracts, decides the swaps and writes them to eco_swaps.txt; ECO_PHASE=apply
 # makes them on the routed database as it came. The extraction takes the router's patches off the wires in
 # memory, so a database written after it loses them (R13: 11,476 M2 minimum-area markers).
+#
+# Steps of the plan: drivers over the slew target; data cells on paths under the setup margin (R to L, L to SL);
+# clock buffers above the top's latest registers; the partitions' clock chains towards the skew target; the
+# data cells again. Hold keeps its floor throughout.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_base.odb 5_1_grt.sdc
 set block [ord::get_db_block]
+# The top is built from LVT and RVT cells. Its ECO may take combinational cells on failing paths to their SL
+# twin, whose layout is the same but for the implant; the routed database gets that library here.
+if { [[ord::get_db] findMaster INVx1_ASAP7_75t_SL] == "NULL" } {
+  read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 set swap_file $::env(RESULTS_DIR)/eco_swaps.txt
 
 if { $::env(ECO_PHASE) == "apply" } {
@@ -67,6 +76,13 @@ proc read_extraction { } {
   }
 }
 read_extraction
+# The port budgets follow the mean clock arrival at the registers, which the SDC measures when it is read:
+# read again on the extraction, and again once the clock trades below have moved the registers.
+proc refresh_budgets { } {
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+}
+refresh_budgets
 report_eco "Routed database, extracted"
 set before_masters [dict create]
 foreach inst [$block getInsts] {
@@ -78,9 +94,18 @@ proc vt_twin { master vt } {
   return [[ord::get_db] findMaster ${base}_$vt]
 }
 
+# The cell list is read from DONT_USE_CELLS itself: the SL views were read before their library, so the tool
+# marks every SL cell dont-use (ORD-2056), and unset_dont_use does not take that back.
 proc twin_allowed { master } {
-  return [expr { $master != "NULL" && [llength [get_lib_cells -quiet [$master getName]]] > 0
-                 && ![get_property [lindex [get_lib_cells [$master getName]] 0] dont_use] }]
+  if { $master == "NULL" || [llength [get_lib_cells -quiet [$master getName]]] == 0 } {
+    return 0
+  }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if { [string match $pattern [$master getName]] } {
+      return 0
+    }
+  }
+  return 1
 }
 
 # SLEW
@@ -128,7 +153,12 @@ proc data_cell { inst } {
     return 0
   }
   set name [lindex [split [$inst getName] /] end]
-  if { [regexp {^(clk|delaybuf|wire)} $name] || [string match ICG* [$master getName]] } {
+  if { [regexp {^(clk|delaybuf)} $name] || [string match ICG* [$master getName]] } {
+    return 0
+  }
+  # Long-wire buffers (wire*) serve data nets and the clock's root alike.
+  set output [$inst getFirstOutput]
+  if { $output != "NULL" && [$output getNet] != "NULL" && [[$output getNet] getSigType] == "CLOCK" } {
     return 0
   }
   return 1
@@ -149,57 +179,61 @@ proc faster_twin { inst } {
 
 set setup_margin [expr { $::env(TOP_ECO_SETUP_MARGIN) / 1000.0 }]
 set hold_margin [expr { $::env(TOP_ECO_HOLD_MARGIN) / 1000.0 }]
-set vt_swaps 0
 set hold_floor [expr { min($::env(TOP_ECO_HOLD_MARGIN), [sta::time_sta_ui [sta::worst_slack_cmd min]]) }]
-for { set round 1 } { $round <= 12 } { incr round } {
-  set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 400 -endpoint_path_count 1 \
-    -slack_max $setup_margin]
-  if { [llength $paths] == 0 } {
-    break
-  }
-  set swapped {}
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set iterm [sta::sta_to_db_pin [get_property $point pin]]
-      if { $iterm == "NULL" || $iterm == "" } {
-        continue
-      }
-      set inst [$iterm getInst]
-      if { [dict exists $swapped [$inst getName]] || ![data_cell $inst] } {
-        continue
-      }
-      set twin [faster_twin $inst]
-      if { $twin != "NULL" } {
-        dict set swapped [$inst getName] [list $inst [$inst getMaster]]
-        puts "  [$inst getName]: [[$inst getMaster] getName] -> [$twin getName]"
-        $inst swapMaster $twin
+set vt_swaps 0
+proc vt_repair { } {
+  global setup_margin hold_floor vt_swaps
+  for { set round 1 } { $round <= 12 } { incr round } {
+    set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 400 -endpoint_path_count 1 \
+      -slack_max $setup_margin]
+    if { [llength $paths] == 0 } {
+      break
+    }
+    set swapped {}
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set iterm [sta::sta_to_db_pin [get_property $point pin]]
+        if { $iterm == "NULL" || $iterm == "" } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { [dict exists $swapped [$inst getName]] || ![data_cell $inst] } {
+          continue
+        }
+        set twin [faster_twin $inst]
+        if { $twin != "NULL" } {
+          dict set swapped [$inst getName] [list $inst [$inst getMaster]]
+          puts "  [$inst getName]: [[$inst getMaster] getName] -> [$twin getName]"
+          $inst swapMaster $twin
+        }
       }
     }
-  }
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  puts [format "ECO round %d: %d paths, %d cells made faster, setup %.1f ps, hold %.1f ps" $round \
-    [llength $paths] [dict size $swapped] $setup $hold]
-  if { $hold < $hold_floor } {
-    dict for {name entry} $swapped {
-      lassign $entry inst master
-      $inst swapMaster $master
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    puts [format "ECO round %d: %d paths, %d cells made faster, setup %.1f ps, hold %.1f ps" $round \
+      [llength $paths] [dict size $swapped] $setup $hold]
+    if { $hold < $hold_floor } {
+      dict for {name entry} $swapped {
+        lassign $entry inst master
+        $inst swapMaster $master
+      }
+      puts [format "ECO round %d taken back: hold under %.1f ps" $round $hold_floor]
+      break
     }
-    puts [format "ECO round %d taken back: hold under %.1f ps" $round $hold_floor]
-    break
+    if { [dict size $swapped] == 0 } {
+      break
+    }
+    incr vt_swaps [dict size $swapped]
   }
-  if { [dict size $swapped] == 0 } {
-    break
-  }
-  incr vt_swaps [dict size $swapped]
+  puts "ECO: $vt_swaps cells made faster on setup paths"
 }
-puts "ECO: $vt_swaps cells made faster on setup paths"
+vt_repair
 report_eco "After the Vt repair"
 
 # PARTITION CLOCKS
 # The partitions' clock pins read 12 to 62 ps earlier on the routed top than on the global routes that set
 # them (R13), and not by the same amount, so the skew across the hierarchy missed its limit. Each partition's
-# buffers that feed partitions alone are traded here between L and R, towards the top's latest register less
+# buffers that feed partitions alone are traded here between SL, L and R, towards the top's latest register less
 # TOP_SKEW_LIMIT, TOP_BANK_CLOCK_SPREAD's early part and TOP_SKEW_MARGIN: one swap a round, the one that most
 # lowers the partitions' summed squared errors, as long as hold keeps its floor and the worst setup slack
 # does not fall. Without that guard, R13's partitions 3 and 7 came 21 ps later, which brought the skew from
@@ -262,6 +296,132 @@ proc top_latest_register { } {
   return $latest
 }
 
+# LATEST TOP REGISTERS
+# The top's latest registers set the far end of the skew across the hierarchy (R13: 13 of a port's response
+# registers at 830 to 833.5 ps flat, behind one clock gate, with the next group at 826 ps). A clock buffer
+# whose whole subtree holds top registers within TOP_ECO_LATE_WINDOW of the latest takes its next faster
+# flavour, one a round, the one that most lowers the latest arrival, as long as hold and the worst setup
+# slack keep their floors. The partitions' trades below then aim at the new latest register.
+proc clock_subtree_registers { net } {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [[$inst getMaster] isBlock] } {
+      return ""
+    } elseif { [regexp {^(BUF|ICG)} $master] } {
+      set output [$inst getFirstOutput]
+      if { $output == "NULL" || [$output getNet] == "NULL" } {
+        continue
+      }
+      set below [clock_subtree_registers [$output getNet]]
+      if { $below == "" } {
+        return ""
+      }
+      lappend registers {*}$below
+    } elseif { [regexp {^(DF|SDF)} $master] } {
+      lappend registers $inst
+    } else {
+      return ""
+    }
+  }
+  return $registers
+}
+
+proc register_arrival { inst } {
+  return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+}
+
+proc late_candidates { latest window } {
+  set candidates [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![regexp {^(DF|SDF)} [[$inst getMaster] getName]] || [register_arrival $inst] < $latest - 1.0 } {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    while { $net != "NULL" } {
+      set driver [$net getFirstOutput]
+      if { $driver == "NULL" } {
+        break
+      }
+      set buffer [$driver getInst]
+      set master [[$buffer getMaster] getName]
+      if { ![regexp {^(BUF|ICG)} $master] } {
+        break
+      }
+      set registers [clock_subtree_registers [[$buffer getFirstOutput] getNet]]
+      if { $registers == "" } {
+        break
+      }
+      set early 0
+      foreach register $registers {
+        if { [register_arrival $register] < $latest - $window } {
+          set early 1
+          break
+        }
+      }
+      if { $early } {
+        break
+      }
+      if { [string match BUF* $master] } {
+        dict set candidates [$buffer getName] $buffer
+      }
+      set net [[$buffer findITerm [expr { [string match ICG* $master] ? "CLK" : "A" }]] getNet]
+    }
+  }
+  return [dict values $candidates]
+}
+
+proc clock_faster_twin { master } {
+  set name [$master getName]
+  if { [string match *_R $name] } {
+    set twin [vt_twin $master L]
+  } elseif { [string match *_L $name] } {
+    set twin [vt_twin $master SL]
+  } else {
+    return NULL
+  }
+  return [expr { [twin_allowed $twin] ? $twin : "NULL" }]
+}
+
+set late_window $::env(TOP_ECO_LATE_WINDOW)
+set late_swaps 0
+set setup_floor [expr { [sta::time_sta_ui [sta::worst_slack_cmd max]] - 0.5 }]
+set latest [top_latest_register]
+puts [format "ECO: top registers up to %.1f ps before the late trades" $latest]
+for { set round 0 } { $round < 12 } { incr round } {
+  set best ""
+  set best_latest [expr { $latest - 0.5 }]
+  foreach buffer [late_candidates $latest $late_window] {
+    set master [$buffer getMaster]
+    set twin [clock_faster_twin $master]
+    if { $twin == "NULL" } {
+      continue
+    }
+    $buffer swapMaster $twin
+    set trial [top_latest_register]
+    if { $trial < $best_latest && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $hold_floor
+         && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $setup_floor } {
+      set best [list $buffer $twin]
+      set best_latest $trial
+    }
+    $buffer swapMaster $master
+  }
+  if { $best == "" } {
+    break
+  }
+  lassign $best buffer twin
+  puts [format "  %s: %s -> %s, latest %.1f ps" [$buffer getName] [[$buffer getMaster] getName] [$twin getName] \
+    $best_latest]
+  $buffer swapMaster $twin
+  set latest $best_latest
+  incr late_swaps
+}
+puts [format "ECO: %d swaps above the latest top registers, now up to %.1f ps" $late_swaps $latest]
+
 lassign $::env(TOP_BANK_CLOCK_SPREAD) bank_early bank_late
 set latest [top_latest_register]
 set target [expr { $latest - ($::env(TOP_SKEW_LIMIT) - $bank_early - $::env(TOP_SKEW_MARGIN)) }]
@@ -300,7 +460,7 @@ for { set round 0 } { $round < 24 } { incr round } {
   dict for {name entry} $candidates {
     set buffer [lindex $entry 0]
     set master [$buffer getMaster]
-    foreach vt {L R} {
+    foreach vt {SL L R} {
       set twin [vt_twin $master $vt]
       if { $twin == $master || ![twin_allowed $twin] } {
         continue
@@ -327,7 +487,14 @@ foreach inst $banks error $start {
     [expr { [bank_pin_arrival $inst] + $::env(TOP_BANK_CLOCK_LATENCY) }] [expr { $error + $target }]]
 }
 puts "ECO: $bank_swaps swaps in the partitions' chains"
+refresh_budgets
 report_eco "After the partition clocks"
+
+# The trades may take paths into the partitions' neighbours under the margin again: one more Vt repair.
+vt_repair
+report_eco "After the second Vt repair"
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format end
+report_checks -path_delay max -digits 1 -fields {slew cap fanout}
 
 # The swaps, for the apply session.
 set stream [open $swap_file w]

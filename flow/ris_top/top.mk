@@ -5,8 +5,11 @@ TOP_WORK ?= $(TOP_PROJECT)/build/ris_top
 TOP_CORES ?= 4
 TOP_VARIANT ?= base
 PYTHON_EXE ?= python3
+# The ECO variant may hold SLVT cells, so every step on it loads the SLVT views too.
+TOP_ECO_VARIANT ?= eco
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk \
-           WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(TOP_CORES)
+           WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(TOP_CORES) \
+           TOP_ECO_SLVT=$(if $(filter $(TOP_ECO_VARIANT),$(TOP_VARIANT)),1,0)
 
 .PHONY: top-synth top-floorplan top-place top-check top-report top-image top-route-trial top-check-cases
 
@@ -67,11 +70,10 @@ $(TOP_WORK)/ris_top_routed.png: $(TOP_RESULTS_DIR)/6_final.gds $(TOP_PROJECT)/fl
 # ECO ON THE ROUTED DATABASE
 # The routed database is repaired on its own extraction in the variant eco (eco.tcl), by Vt swaps alone, and
 # that variant then finishes as the main flow does. Sign-off and the final checks read it.
-TOP_ECO_VARIANT ?= eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ris_top/$(TOP_ECO_VARIANT)
 TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/ris_top/$(TOP_ECO_VARIANT)
 TOP_ECO_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk \
-               WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_ECO_VARIANT) NUM_CORES=$(TOP_CORES)
+               WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_ECO_VARIANT) NUM_CORES=$(TOP_CORES) TOP_ECO_SLVT=1
 .PHONY: top-eco
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS_DIR)/5_2_route.odb $(TOP_RESULTS_DIR)/5_1_grt.sdc $(TOP_FLOW_DIR)/eco.tcl

@@ -5,8 +5,9 @@ KIT_DIR ?= $(PROJECT_DIR)/build/kit
 # LIBRARIES
 # LVT comes first, so flops, clock gates and clock buffers are LVT. The partition's filters need SLVT to close.
 # The top gets no SLVT, because ABC then fills its crossbars with SLVT beyond the 32% that the cell list allows.
+# Only its ECO after routing (TOP_ECO_SLVT=1, flow/ris_top/top.mk) may take single cells on failing paths to SLVT.
 ifeq ($(DESIGN_NAME),ris_top)
-  export ASAP7_USE_VT = LVT RVT
+  export ASAP7_USE_VT = LVT RVT $(if $(filter 1,$(TOP_ECO_SLVT)),SLVT)
 else
   export ASAP7_USE_VT = LVT RVT SLVT
 endif
