@@ -33,7 +33,7 @@ ris_top,exceptions,30
 ris_top,hold_slack_ns,0.006438
 ris_top,max_delays_ns,10.9469
 ris_top,period_ns,0.9469
-ris_top,setup_slack_ns,-0.038435
+ris_top,setup_slack_ns,0.001825
 ris_top,synth_cells,10448
 ris_top,timed_endpoints,19135
-ris_top,wire_length_um,720003
+ris_top,wire_length_um,719999

@@ -8,9 +8,10 @@ It is built on ASAP7 as eight hardened partitions (`ris_bank`, four 256x128 SRAM
 
 The design is not signed off.
 The partition `ris_bank` is signed off: its full `signoff run` ends in SIGNOFF PASS (run R06).
-The top `ris_top` has been through scan insertion, clock tree, routing and GDS four times, and its full `signoff run` ends in SIGNOFF OPEN (every miss is on the pending list) (run R13), with every miss listed in `signoff/pending`.
+The top `ris_top` has been through scan insertion, clock tree, routing and GDS five times, and its full `signoff run` ends in SIGNOFF OPEN (run R14): every check passes but power and IR drop, where the sign-off command stops on the locked SRAM power entry at the top (the `tool:` rows in `signoff/pending`).
 Run R11 is one `make -j2 signoff` from a clean checkout of commit `4cef9f5`: both levels to GDS, the sign-off command on each and the project's own checks.
-Run R13 rebuilt the top from its floorplan with the flow of commits `e0639e4` to `5b023cd`: legal M9 straps, the spine's logic spread at a placement density of 0.35, clock gates lifted ahead of their chains, the partitions' clocks set again on the global routes, and a Vt-only ECO on the routed database; it ran the top's sign-off and the own checks again.
+Run R13 rebuilt the top from its floorplan with the flow of commits `e0639e4` to `5b023cd`: legal M9 straps, the spine's logic spread at a placement density of 0.35, clock gates lifted ahead of their chains, the partitions' clocks set again on the global routes, and a Vt-only ECO on the routed database.
+Run R14 took R13's global routes through the detailed router again with more passes (0 markers) and through the ECO of commit `0a209e3`, which may take cells to their SLVT twin and trades the clock buffers above the latest registers; it ran the top's sign-off and the own checks again.
 The RTL is frozen at commit `fadb6d4` (see the plan, RTL freeze).
 
 ## Targets and results
@@ -18,29 +19,29 @@ The RTL is frozen at commit `fadb6d4` (see the plan, RTL freeze).
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | core clock, slow corner, partition | 946.9 ps | setup slack +25.6 ps after extraction, hold +12.6 ps at FF | R06 |
-| core clock, slow corner, top | 946.9 ps | setup slack -38.4 ps after extraction (27 endpoints, -389 ps in all), hold +6.4 ps at FF | R13 |
-| clock skew across the hierarchy | at most 100 ps | 124.9 ps at SS, 96.0 ps at FF (flat timing of both final netlists); the partitions' register medians 760 to 800 ps after the ECO, their own spread 84 ps, the top's registers up to 833.5 ps | R13 |
-| port skew | ASAP7 5% of the period | partition 29.7 ps; top passes | R06, R13 |
-| clock-pin slew at TT | at most 60 ps | partition 47.1 ps; top passes | R06, R13 |
-| static IR drop, partition | at most 1.0% | 0.29% fed over its whole straps (sign-off); 0.39% fed only at the top's landing vias, worst of eight positions (own check) | R06, R13 |
-| static IR drop, top | at most 2.0% | 1.59% (own check, on M9 straps of 1.6 um fed at 16 um bumps; the sign-off command does not measure it, see `signoff/pending`) | R13 |
-| scan chains | at most 250 flops | partition 24 chains of 223 and 224; top 8 chains of 34 to 247, all flushed by the shift simulation | R13 |
-| DRC and LVS | no class beyond a stock block's | partition pass; top DRC passes in the deck's 398 sampled windows of 1,988, LVS 3 shorts at the spine centre | R06, R13 |
-| routing | no router marker | partition 0; top 26, 17 of them shorts on M2 and M3 at the spine centre | R06, R13 |
+| core clock, slow corner, top | 946.9 ps | setup slack +1.8 ps after extraction, hold +6.4 ps at FF | R14 |
+| clock skew across the hierarchy | at most 100 ps | 97.1 ps at SS, 90.6 ps at FF (flat timing of both final netlists); the partitions' register medians 774 to 784 ps after the ECO, their own spread 84 ps, the top's registers up to 819.4 ps | R14 |
+| port skew | ASAP7 5% of the period | partition 29.7 ps; top passes | R06, R14 |
+| clock-pin slew at TT | at most 60 ps | partition 47.1 ps; top passes | R06, R14 |
+| static IR drop, partition | at most 1.0% | 0.29% fed over its whole straps (sign-off); 0.39% fed only at the top's landing vias, worst of eight positions (own check) | R06, R14 |
+| static IR drop, top | at most 2.0% | 1.59% (own check, on M9 straps of 1.6 um fed at 16 um bumps; the sign-off command does not measure it, see `signoff/pending`) | R14 |
+| scan chains | at most 250 flops | partition 24 chains of 223 and 224; top 8 chains of 34 to 247, all flushed by the shift simulation | R14 |
+| DRC and LVS | no class beyond a stock block's | partition pass; top DRC passes in the deck's 398 sampled windows of 1,988, LVS passes | R06, R14 |
+| routing | no router marker | partition 0; top 0 | R06, R14 |
 | sustained throughput, row order | at least 3.5 words per cycle | 3.722 (bench), 3.852 (cycle model, 20 seeds) | R03, R04 |
 | throughput, stripe order (known limit) | none | 3.391 (bench), 3.344 (cycle model) | R03, R04 |
 | read latency without contention | at most 8 cycles | 5 cycles (bench checks every uncontended read) | R03 |
-| cells | about 225,000 placed in all | partition 35,191 placed; top 19,647 logic cells (10,448 synthesized, 621 hold buffers); 301,175 with eight partitions | R06, R13 |
+| cells | about 225,000 placed in all | partition 35,191 placed; top 19,647 logic cells (10,448 synthesized, 621 hold buffers); 301,175 with eight partitions | R06, R14 |
 | partition utilization | 52% starting | 52.03% at the floorplan, 58.8% final | R01, R06 |
-| flops behind clock gates | at least 95% | 99.37% partition, 97.84% top (final netlists) | R13 |
-| idle power over full load | at most 15% | 9.75% partition, 14.77% top (final netlists and parasitics) | R13 |
-| SLVT share | at most 32% per level | 19.2% partition, 0% top (final netlists) | R13 |
-| off-list cells | 0 | 0 in both final netlists | R13 |
+| flops behind clock gates | at least 95% | 99.37% partition, 97.84% top (final netlists) | R14 |
+| idle power over full load | at most 15% | 9.75% partition, 14.89% top (final netlists and parasitics) | R14 |
+| SLVT share | at most 32% per level | 19.2% partition, 0.9% top (final netlists; the top's SLVT cells come from its ECO alone) | R14 |
+| off-list cells | 0 | 0 in both final netlists | R14 |
 | mutants caught | 26 of 30 and 14 of 20 | top 28 of 30 and 19 of 20 | R03, R09 |
 
 Figures marked as placed or synthesized are estimates before extraction, and every SRAM figure rests on the kit's typical-only fakeram view.
 The runs table is in [runs/runs.rst](runs/runs.rst), with the commit behind each run, and the list of open items in `signoff/pending`.
-The partition's sign-off figures (R06) come from the database built at commit `501da2c` and the run recorded at `f46f7f9`; the same netlist and DEF came out again in run R11. Run R11 is `make -j2 signoff` from a clean clone of commit `4cef9f5`. Run R13 rebuilt the top in the working build on R11's partition, with the flow committed in `e0639e4` (floorplan to detailed routing) and `5b023cd` (the ECO stage), and is not yet a `make signoff` from a clean checkout.
+The partition's sign-off figures (R06) come from the database built at commit `501da2c` and the run recorded at `f46f7f9`; the same netlist and DEF came out again in run R11. Run R11 is `make -j2 signoff` from a clean clone of commit `4cef9f5`. Run R14 took R13's top, built in the working build with the flow of `e0639e4` through global routing, through detailed routing and the ECO stage of `0a209e3`, on R11's partition; it is not a `make signoff` from a clean checkout.
 
 ## What is closed and what is open
 
@@ -50,16 +51,15 @@ Closed:
 - the RTL of both levels at full size, with `FILTER_WIDTH` 8, frozen at `fadb6d4`;
 - the self-checking testbench, its eleven runs passing in about a second, coverage and mutants;
 - the cell list and its audit, the constraints of every mode, and both levels to GDS from a clean checkout with `make -j2 signoff` (R11);
-- the top's gate-level runs from every start, its clock-pin slew, port skew and electrical limits, and the partition's drop fed from the top's landing vias (R13);
-- the top's DRC in the deck's sampled windows, with M9 laid as straps of 1.6 um (R13);
-- the top's idle power (14.77% of full load) and its static drop on the legal grid (1.59%), in the project's own checks (R13).
+- the top's setup (+1.8 ps) and hold (+6.4 ps) in every mode and corner at sign-off, its routing (no router marker), LVS, DRC in the deck's sampled windows, electrical limits, clock-pin slew, port skew and gate-level runs (R14);
+- skew across the hierarchy, 97.1 ps at SS in flat timing (R14);
+- the top's idle power (14.89% of full load) and its static drop on the legal grid (1.59%), in the project's own checks (R14).
 
-Open (details and figures in `signoff/pending` and runs R12 and R13):
-- the top's setup (-38.4 ps at 27 endpoints), on the paths from the far partitions' `plane_busy` outputs into the ports, and one scan output's functional budget (-23.0 ps);
-- routing and LVS at the spine centre: 26 router markers and 3 shorts, most of them signal wires on M3 against the supply via stacks of the M7 straps (R12: 371 and 30);
-- skew across the hierarchy (124.9 ps at SS, 96.0 ps at FF, against 100 ps): the routed tree put the partitions' clock pins 12 to 62 ps earlier than the global routes that set them, and the two furthest east can come later only at the cost of their `plane_busy` paths; and hold between top registers in flat timing (-12.1 ps at one endpoint);
-- the top's power and IR drop in the sign-off command, which stops on the locked SRAM power entry at the top (a `tool:` row in `signoff/pending`, tried again with signoff 1.6d in R13). The project's own checks stand in: the power-ratio script for the power, and the drop checks `top-ir` and `partition-ir` (PSM) for the drop;
-- a `make signoff` from a clean checkout with the R13 top flow;
+Open (details and figures in `signoff/pending` and run R14):
+- the top's power and IR drop in the sign-off command, which stops on the locked SRAM power entry at the top (a `tool:` row in `signoff/pending`, tried again with signoff 1.6d in R14). The project's own checks stand in: the power-ratio script for the power, and the drop checks `top-ir` and `partition-ir` (PSM) for the drop;
+- flat timing across the hierarchy at SS: setup -16.2 ps on the paths from the top's ingest registers into partitions 3 and 7, which sign-off passes on the partition's timing view, and hold -16.4 ps on one scan input port, whose budget in the flat run follows a mean clock arrival over the partitions' registers too; shift mode, where OpenSTA passes no edge through the clock gates held open;
+- a `make signoff` from a clean checkout with the R14 top flow;
+- little margin: setup +1.8 ps at sign-off with the cells of the paths between the east partitions and the ports at SLVT already, and idle power 0.11 points under its limit;
 - the ECO stage after routing changes only cells' Vt: a repair that adds or moves cells could not be made to reroute only the changed nets (run R13 records why).
 
 Weaknesses of the project's own checks: the top's drop check raises PSM's node pitch on M7 to M9 so that each via array becomes one node, because PSM left the straps open at their arrays; the partitions' current is spread evenly over their landing vias; the figures depend on the mesh pitch, as run R10 records.
