@@ -129,7 +129,9 @@ The skew across the hierarchy now passes: the late end moved from 833.5 to 819.4
 earliest registers from 708.6 to 722.4 ps. Flat timing still misses setup by 16.2 ps on the paths from the top's
 ingest registers into partitions 3 and 7, where sign-off, on the partition's timing view, passes. Flat timing
 reads those paths through the partitions' own clock tree under the 5% derate, and the view gives the top one
-setup arc at the pin; how much of the 18 ps between the two readings that accounts for is not measured. The flat
+setup arc at the pin. With the derate taken off the clock cells inside the partitions alone (a scratch session on
+the same netlists and parasitics), the worst path read -4.0 ps instead of -16.2 ps: the partitions' own clock tree
+under the derate is 12.2 of the 18 ps between the two readings. The flat
 hold miss (-16.4 ps) is on an input port, ``scan_in[194]``, whose budget in the flat run follows a mean clock
 arrival taken over the partitions' registers as well; sign-off passes hold at +6.4 ps.
 

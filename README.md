@@ -57,7 +57,7 @@ Closed:
 
 Open (details and figures in `signoff/pending` and run R14):
 - the top's power and IR drop in the sign-off command, which stops on the locked SRAM power entry at the top (a `tool:` row in `signoff/pending`, tried again with signoff 1.6d in R14). The project's own checks stand in: the power-ratio script for the power, and the drop checks `top-ir` and `partition-ir` (PSM) for the drop;
-- flat timing across the hierarchy at SS: setup -16.2 ps on the paths from the top's ingest registers into partitions 3 and 7, which sign-off passes on the partition's timing view, and hold -16.4 ps on one scan input port, whose budget in the flat run follows a mean clock arrival over the partitions' registers too; shift mode, where OpenSTA passes no edge through the clock gates held open;
+- flat timing across the hierarchy at SS: setup -16.2 ps on the paths from the top's ingest registers into partitions 3 and 7, which sign-off passes on the partition's timing view (the derate on the partitions' own clock cells, which the view does not carry, is 12.2 ps of the difference), and hold -16.4 ps on one scan input port, whose budget in the flat run follows a mean clock arrival over the partitions' registers too; shift mode, where OpenSTA passes no edge through the clock gates held open;
 - a `make signoff` from a clean checkout with the R14 top flow;
 - little margin: setup +1.8 ps at sign-off with the cells of the paths between the east partitions and the ports at SLVT already, and idle power 0.11 points under its limit;
 - the ECO stage after routing changes only cells' Vt: a repair that adds or moves cells could not be made to reroute only the changed nets (run R13 records why).
