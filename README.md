@@ -8,10 +8,11 @@ It is built on ASAP7 as eight hardened partitions (`ris_bank`, four 256x128 SRAM
 
 The design is not signed off.
 The partition `ris_bank` is signed off: its full `signoff run` ends in SIGNOFF PASS (run R06).
-The top `ris_top` has been through scan insertion, clock tree, routing and GDS five times, and its full `signoff run` ends in SIGNOFF OPEN (run R14): every check passes but power and IR drop, where the sign-off command stops on the locked SRAM power entry at the top (the `tool:` rows in `signoff/pending`).
+The top `ris_top` has been through scan insertion, clock tree, routing and GDS six times, and its full `signoff run` ends in SIGNOFF OPEN (runs R14 and R15): every check passes but power and IR drop, where the sign-off command stops on the locked SRAM power entry at the top (the `tool:` rows in `signoff/pending`).
 Run R11 is one `make -j2 signoff` from a clean checkout of commit `4cef9f5`: both levels to GDS, the sign-off command on each and the project's own checks.
 Run R13 rebuilt the top from its floorplan with the flow of commits `e0639e4` to `5b023cd`: legal M9 straps, the spine's logic spread at a placement density of 0.35, clock gates lifted ahead of their chains, the partitions' clocks set again on the global routes, and a Vt-only ECO on the routed database.
 Run R14 took R13's global routes through the detailed router again with more passes (0 markers) and through the ECO of commit `0a209e3`, which may take cells to their SLVT twin and trades the clock buffers above the latest registers; it ran the top's sign-off and the own checks again.
+Run R15 is `make -j2 signoff` from a clean clone of commit `d937f8f`: it rebuilt both levels to GDS with the same results as R14 (the partition byte for byte, the top's router, ECO and sign-off figures the same) and ended in SIGNOFF PASS for the partition and SIGNOFF OPEN for the top, open on power and IR drop only.
 The RTL is frozen at commit `fadb6d4` (see the plan, RTL freeze).
 
 ## Targets and results
@@ -41,7 +42,7 @@ The RTL is frozen at commit `fadb6d4` (see the plan, RTL freeze).
 
 Figures marked as placed or synthesized are estimates before extraction, and every SRAM figure rests on the kit's typical-only fakeram view.
 The runs table is in [runs/runs.rst](runs/runs.rst), with the commit behind each run, and the list of open items in `signoff/pending`.
-The partition's sign-off figures (R06) come from the database built at commit `501da2c` and the run recorded at `f46f7f9`; the same netlist and DEF came out again in run R11. Run R11 is `make -j2 signoff` from a clean clone of commit `4cef9f5`. Run R14 took R13's top, built in the working build with the flow of `e0639e4` through global routing, through detailed routing and the ECO stage of `0a209e3`, on R11's partition; it is not a `make signoff` from a clean checkout.
+The partition's sign-off figures (R06) come from the database built at commit `501da2c` and the run recorded at `f46f7f9`; the same netlist and DEF came out again in run R11. Run R11 is `make -j2 signoff` from a clean clone of commit `4cef9f5`. Run R14 took R13's top, built in the working build with the flow of `e0639e4` through global routing, through detailed routing and the ECO stage of `0a209e3`, on R11's partition. Run R15 made the same figures with `make -j2 signoff` from a clean clone of `d937f8f`.
 
 ## What is closed and what is open
 
@@ -50,7 +51,7 @@ Closed:
 - the specification, the design review and the reference model;
 - the RTL of both levels at full size, with `FILTER_WIDTH` 8, frozen at `fadb6d4`;
 - the self-checking testbench, its eleven runs passing in about a second, coverage and mutants;
-- the cell list and its audit, the constraints of every mode, and both levels to GDS from a clean checkout with `make -j2 signoff` (R11);
+- the cell list and its audit, the constraints of every mode, and both levels to GDS and through sign-off from a clean checkout with `make -j2 signoff` (R11, and R15 with the R14 flow);
 - the top's setup (+1.8 ps) and hold (+6.4 ps) in every mode and corner at sign-off, its routing (no router marker), LVS, DRC in the deck's sampled windows, electrical limits, clock-pin slew, port skew and gate-level runs (R14);
 - skew across the hierarchy, 97.1 ps at SS in flat timing (R14);
 - the top's idle power (14.89% of full load) and its static drop on the legal grid (1.59%), in the project's own checks (R14).
@@ -58,7 +59,6 @@ Closed:
 Open (details and figures in `signoff/pending` and run R14):
 - the top's power and IR drop in the sign-off command, which stops on the locked SRAM power entry at the top (a `tool:` row in `signoff/pending`, tried again with signoff 1.6d in R14). The project's own checks stand in: the power-ratio script for the power, and the drop checks `top-ir` and `partition-ir` (PSM) for the drop;
 - flat timing across the hierarchy at SS: setup -16.2 ps on the paths from the top's ingest registers into partitions 3 and 7, which sign-off passes on the partition's timing view (the derate on the partitions' own clock cells, which the view does not carry, is 12.2 ps of the difference), and hold -16.4 ps on one scan input port, whose budget in the flat run follows a mean clock arrival over the partitions' registers too; shift mode, where OpenSTA passes no edge through the clock gates held open;
-- a `make signoff` from a clean checkout with the R14 top flow;
 - little margin: setup +1.8 ps at sign-off with the cells of the paths between the east partitions and the ports at SLVT already, and idle power 0.11 points under its limit;
 - the ECO stage after routing changes only cells' Vt: a repair that adds or moves cells could not be made to reroute only the changed nets (run R13 records why).
 
