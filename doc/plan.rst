@@ -207,6 +207,13 @@ Derates are 5% early and late on cells and nets, and 10% on the SRAMs, which hav
 Budgets at the top ports are 380 ps for the requester ports in and out, 470 ps for the ingest and 4.0 ns for APB, each counted from the mean clock arrival at the registers.
 The requester and ingest pins are far from the spine centre, so their registers have about 540 ps of the cycle for the wire and the first logic.
 
+The top reads each partition through timing views written from the routed partition, one corner a session, with no driver on any port.
+OpenSTA's ``write_timing_model`` gives each input one scalar setup and one scalar hold constraint, timed at the transition that the session puts on the port, and leaves the derates out: views written with and without them are the same file.
+The top delivers the partitions' inputs with transitions of 20 to 330 ps at the slow corner, and sign-off derates a view's delay arcs but not its check arcs.
+Each input's setup and hold constraints are therefore written as tables over the input's transition, from 5 to 640 ps, with the derates in them.
+At each transition the worst slack through the input is read with the SDC's derates, and the entry is the scalar plus the slack that the transition and the derates take away.
+On the R14 layout the scalar views passed the worst path into partition 3 at +29.2 ps, the tables read -20.0 ps, and flat timing -16.2 ps (run R16).
+
 Resets
 ------
 

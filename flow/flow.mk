@@ -64,7 +64,7 @@ BANK_VIEW_STAGE ?= 6_final
 BANK_VIEW_SPEF = $(if $(filter 6_final,$(BANK_VIEW_STAGE)),6_final.spef)
 BANK_VIEW_FILES = $(BANK_VIEWS)/ris_bank.lef $(addprefix $(BANK_VIEWS)/ris_bank_,$(addsuffix .lib,slow fast typical))
 BANK_VIEW_INPUTS = $(BANK_RESULTS)/$(BANK_VIEW_STAGE).odb $(FLOW_ROOT)/constraints/ris_bank_flow.sdc \
-  $(FLOW_ROOT)/flow/common/write_views.tcl
+  $(FLOW_ROOT)/flow/common/write_views.tcl $(FLOW_ROOT)/flow/common/view_checks.tcl
 BANK_VIEW_RUN = RIS_TIMING_VIEW=1 $(BANK_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/write_views.tcl \
   VIEW_ODB=$(BANK_VIEW_STAGE).odb VIEW_SPEF=$(BANK_VIEW_SPEF) VIEW_DIR=$(BANK_VIEWS)
 

@@ -81,6 +81,30 @@ if {$::env(FLAT_TOP_SPEF) ne "" || $::env(FLAT_BANK_SPEF) ne ""} {
 set ::clock_tree_built 1
 read_sdc [need_file $::env(FLAT_SDC_DIR)/ris_top_$mode.sdc]
 
+# CLOCK GATES HELD OPEN
+# OpenSTA passes no rising edge through an ICG cell whose ENA or SE pin is held at 1 by case analysis, as
+# scan_en holds every gate's SE in shift mode, and the registers behind it would read no clock. Such a gate
+# passes its clock unchanged; its held pins are made don't-care here, so that the clock reaches them.
+set held_open {}
+foreach inst [get_cells -hierarchical *] {
+  if {![$inst is_leaf] || ![string match ICG* [get_property $inst ref_name]]} {
+    continue
+  }
+  foreach name {ENA SE} {
+    set pin [get_pins -quiet [get_full_name $inst]/$name]
+    if {$pin eq ""} {
+      stop "clock gate [get_full_name $inst] has no pin $name"
+    }
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      lappend held_open $pin
+    }
+  }
+}
+if {[llength $held_open]} {
+  set_logic_dc $held_open
+}
+puts "clock gate pins held at 1 and made don't-care: [llength $held_open]"
+
 if {$parasitics eq "spef"} {
   # Unused input ports drive no net and carry no parasitics, so only loaded drivers count.
   with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }

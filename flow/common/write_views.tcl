@@ -14,7 +14,20 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # CONSTRAINTS AND PARASITICS
 set ::clock_tree_built 1
-read_sdc $::env(BANK_SDC)
+# The view is written with no driver on any port: write_timing_model would count the clock port's driver
+# into every arc, and the check arcs are tabulated below over the input transition instead.
+set sdc_file [open $::env(BANK_SDC)]
+set sdc_text [read $sdc_file]
+close $sdc_file
+if { [regsub -all -line {^\s*set_driving_cell\s.*$} $sdc_text {} sdc_text] == 0 } {
+  utl::error FLW 963 "no set_driving_cell in $::env(BANK_SDC) to leave out"
+}
+set view_sdc $::env(VIEW_DIR)/ris_bank_view_$corner.sdc
+file mkdir $::env(VIEW_DIR)
+set sdc_file [open $view_sdc w]
+puts -nonewline $sdc_file $sdc_text
+close $sdc_file
+read_sdc $view_sdc
 if { $::env(VIEW_SPEF) != "" } {
   read_spef $::env(RESULTS_DIR)/$::env(VIEW_SPEF)
 } else {
@@ -29,6 +42,8 @@ report_worst_slack -min -digits 1
 # VIEWS
 file mkdir $::env(VIEW_DIR)
 write_timing_model -library_name ris_bank_$corner -cell_name ris_bank $::env(VIEW_DIR)/ris_bank_$corner.lib
+source [file join [file dirname [file normalize [info script]]] view_checks.tcl]
+tabulate_view_checks $::env(VIEW_DIR)/ris_bank_$corner.lib $::env(VIEW_DIR)/ris_bank_${corner}_checks.rpt
 if { [info exists ::env(VIEW_LEF)] } {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/ris_bank.lef
 

@@ -1,0 +1,142 @@
+# CHECK ARCS OF THE TIMING VIEW
+# write_timing_model gives each input one scalar setup and hold constraint, timed at the transition that the
+# session puts on the port, and it leaves set_timing_derate out (a view written with the derates and one
+# written without them are the same file). At the top, the partitions' inputs arrive with transitions of
+# 20 to 330 ps at the slow corner, and sign-off derates the view's delay arcs but not its check arcs. A
+# scalar constraint would then miss both the slower first stage inside the partition and the 5% (10% on the
+# SRAMs) on the partition's own data and clock paths, which flat timing counts.
+#
+# This step replaces each setup (recovery) and hold (removal) constraint of an input by a table over the
+# constrained pin's transition (VIEW_CHECK_SLEWS, ps). With every data input at a plain input delay of 0
+# against core_clk and no driver, the worst slack through each input and data edge is read at each
+# transition with the SDC's derates, and once more at 0 ps with every derate at 1.0, which are the
+# conditions of write_timing_model's scalar. Each entry is the scalar plus the slack that the derates and
+# the transition take away. The scalar plus that last slack is the same for every setup arc (the period
+# less the setup uncertainty) and for every hold arc (less the hold uncertainty), and the step stops if it
+# is not, or if an arc has no path, or if a table is not scalar.
+
+set ::view_check_slews { 5 10 20 40 80 160 320 640 }
+set ::view_check_properties { slack_max_rise slack_max_fall slack_min_rise slack_min_fall }
+
+proc view_check_slacks { ports } {
+  set slacks {}
+  foreach port $ports {
+    set values {}
+    foreach property $::view_check_properties {
+      set value [get_property $port $property]
+      if { ![string is double -strict $value] || abs($value) > 1e20 } {
+        set value none
+      }
+      lappend values $value
+    }
+    dict set slacks [get_full_name $port] $values
+  }
+  return $slacks
+}
+
+proc tabulate_view_checks { lib_file report_file } {
+  set ports [all_inputs -no_clocks]
+  set_input_delay 0 -clock core_clk $ports
+  set derated {}
+  foreach slew $::view_check_slews {
+    set_input_transition $slew $ports
+    dict set derated $slew [view_check_slacks $ports]
+  }
+  unset_timing_derate
+  set_input_transition 0 $ports
+  set plain [view_check_slacks $ports]
+
+  set in [open $lib_file]
+  set lines [split [read $in] "\n"]
+  close $in
+  set out {}
+  set pin ""
+  set kind ""
+  set edge ""
+  set tables {}
+  set offsets { setup {} hold {} }
+  set template_done 0
+  foreach line $lines {
+    if { !$template_done && [regexp {^\s*lu_table_template\(} $line] } {
+      lappend out "  lu_table_template(ris_check_slew) \{"
+      lappend out "    variable_1 : constrained_pin_transition;"
+      lappend out "    index_1(\"[join [lmap slew $::view_check_slews { format %.5f $slew }] {, }]\");"
+      lappend out "  \}"
+      set template_done 1
+    }
+    if { [regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> name] } {
+      set pin $name
+      set kind ""
+    } elseif { [regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type] } {
+      switch -- $type {
+        setup_rising - recovery_rising { set kind setup }
+        hold_rising - removal_rising { set kind hold }
+        setup_falling - hold_falling - recovery_falling - removal_falling {
+          utl::error FLW 965 "check arc $type on $pin: the view's clock has only rising-edge registers"
+        }
+        default { set kind "" }
+      }
+    } elseif { $kind != "" && [regexp {^(\s*)(rise|fall)_constraint\((\w+)\)(.*)$} $line -> indent edge table rest] } {
+      if { $table != "scalar" } {
+        utl::error FLW 966 "$kind constraint of $pin has a table ($table), where a scalar was expected"
+      }
+      set line "${indent}${edge}_constraint(ris_check_slew)$rest"
+    } elseif { $kind != "" && $edge != "" && [regexp {^(\s*)values\("([-0-9.eE+]+)"\);\s*$} $line -> indent value] } {
+      if { ![dict exists $plain $pin] } {
+        utl::error FLW 967 "the view has a $kind arc on $pin, which is no data input of the design"
+      }
+      set index [lsearch $::view_check_properties [expr { $kind == "setup" ? "slack_max_$edge" : "slack_min_$edge" }]]
+      set reference [lindex [dict get $plain $pin] $index]
+      if { $reference == "none" } {
+        utl::error FLW 968 "the view has a $kind arc on $pin ($edge), through which no path was timed"
+      }
+      dict lappend offsets $kind [expr { $value + $reference }]
+      set row {}
+      foreach slew $::view_check_slews {
+        set slack [lindex [dict get $derated $slew $pin] $index]
+        if { $slack == "none" } {
+          utl::error FLW 968 "no path through $pin ($edge) at a transition of $slew ps"
+        }
+        lappend row [expr { $value + $reference - $slack }]
+      }
+      lappend tables [list $pin $kind $edge [lindex $row 0] [lindex $row 2] [lindex $row 4] [lindex $row end-1]]
+      lappend out "${indent}index_1(\"[join [lmap slew $::view_check_slews { format %.5f $slew }] {, }]\");"
+      set line "${indent}values(\"[join [lmap entry $row { format %.5f $entry }] {, }]\");"
+      set edge ""
+    }
+    lappend out $line
+  }
+  if { !$template_done || ![llength $tables] } {
+    utl::error FLW 969 "no template or no check arc found in $lib_file"
+  }
+  foreach kind { setup hold } {
+    set values [lsort -real [dict get $offsets $kind]]
+    if { [lindex $values end] - [lindex $values 0] > 0.5 } {
+      utl::error FLW 970 [format "the %s scalars are not those of the session: scalar plus slack spans %.2f to %.2f ps" \
+        $kind [lindex $values 0] [lindex $values end]]
+    }
+  }
+  set tmp $lib_file.tmp
+  set fh [open $tmp w]
+  puts -nonewline $fh [join $out "\n"]
+  close $fh
+  file rename -force $tmp $lib_file
+
+  # Report: per check kind, the largest constraint at 5, 20, 80 and 320 ps, then every arc.
+  set fh [open $report_file w]
+  puts $fh "# Check arcs of [file tail $lib_file] over the constrained pin's transition (ps), derates included"
+  puts $fh "# pin, check, data edge, constraint at 5, 20, 80 and 320 ps"
+  foreach kind { setup hold } {
+    set of_kind [lsearch -all -inline -index 1 $tables $kind]
+    set summary [format "SUMMARY %s arcs %d largest" $kind [llength $of_kind]]
+    foreach column { 3 4 5 6 } {
+      append summary [format " %.2f" [lindex [lsort -real -decreasing -index $column $of_kind] 0 $column]]
+    }
+    puts $fh $summary
+  }
+  foreach item [lsort -real -decreasing -index 6 $tables] {
+    puts $fh [format "%-24s %-5s %-4s %9.2f %9.2f %9.2f %9.2f" {*}$item]
+  }
+  close $fh
+  puts "Tabulated [llength $tables] check arcs of [file tail $lib_file] over the input transition; see [file tail $report_file]"
+}
