@@ -42,15 +42,11 @@ set_max_transition 320 [current_design]
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set apb_outside [at_mean_arrival apb_clk]
-# Hold at the core_clk inputs is repaired against a budget 25 ps before the mean arrival. Read flat, the mean
-# takes the partitions' registers in as well, and at SS its reference register came 24 ps earlier in the early
-# analysis than the one that the top's own registers give (run R14).
-set core_hold_in -25
 
 # requester ports
 set request_inputs [get_ports {req_valid[*] req_plane[*] req_addr[*]}]
 set_input_delay {*}$core_outside -max 380 $request_inputs
-set_input_delay {*}$core_outside -min $core_hold_in $request_inputs
+set_input_delay {*}$core_outside -min 0 $request_inputs
 set request_outputs [get_ports {req_ready[*] rsp_valid[*] rsp_data[*]}]
 set_output_delay {*}$core_outside -max 380 $request_outputs
 set_output_delay {*}$core_outside -min 0 $request_outputs
@@ -58,7 +54,7 @@ set_output_delay {*}$core_outside -min 0 $request_outputs
 # ingest
 set ingest_inputs [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast}]
 set_input_delay {*}$core_outside -max 470 $ingest_inputs
-set_input_delay {*}$core_outside -min $core_hold_in $ingest_inputs
+set_input_delay {*}$core_outside -min 0 $ingest_inputs
 set_output_delay {*}$core_outside -max 470 [get_ports s_axis_tready]
 set_output_delay {*}$core_outside -min 0 [get_ports s_axis_tready]
 
@@ -86,7 +82,7 @@ for {set chain 0} {$chain < 199} {incr chain} {
   lappend core_scan_out "scan_out\[$chain\]"
 }
 set_input_delay {*}$core_outside -max [expr {0.4 * $clk_period}] [get_ports $core_scan_in]
-set_input_delay {*}$core_outside -min $core_hold_in [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core_outside -max [expr {0.4 * $clk_period}] [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$apb_outside -max [expr {0.4 * $apb_period}] [get_ports {scan_in[199]}]
