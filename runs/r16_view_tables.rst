@@ -152,14 +152,31 @@ Own checks
 
 Skew across the hierarchy is over its limit at SS for the first time since R13: late arrivals spread from 676.2
 to 783.2 ps, where the ECO's own reading put the top's latest registers at 771.9 ps and every partition's median
-within 20 ps of its 731.9 ps target. Which registers set the two ends was not traced in this run.
+within 20 ps of its 731.9 ps target. Traced flat at SS after the sign-off run, the two ends are partition 2's
+plane writer at 676.2 ps (partition 2's median 728.6 ps) and partition 1's line buffer at 783.2 ps (its median
+752.1 ps); each partition spreads about 84 ps around its median, so the medians must stay within about 16 ps of
+each other. Partition 1 stayed at 751.3 ps on the ECO's reading (751.2 ps before its chain trades), 20 ps above
+the target that the other seven met within 11 ps.
+
+.. code-block:: text
+
+   late arrival at SS (ps)   min     median   max
+   top registers             731.3   761.3    771.9
+   u_bank0                   677.8   730.2    761.3
+   u_bank1                   699.7   752.1    783.2
+   u_bank2                   676.2   728.6    759.8
+   u_bank3                   679.2   731.6    762.8
+   u_bank4                   689.1   741.5    772.7
+   u_bank5                   679.9   732.3    763.5
+   u_bank6                   682.1   734.5    765.6
+   u_bank7                   691.7   744.1    775.3
 
 What follows
 ------------
 
 - The two setup misses: a sizing step for the drivers of the nets that run straight from ports to partitions, or
   their buffers placed along the wire in the flow, since the ECO changes only Vt.
-- Skew across the hierarchy: trace the registers at both ends; the ECO's chain trades aim every partition at one
-  median target and do not bound the spread across the hierarchy.
+- Skew across the hierarchy: partition 1's clock pin needs about 20 ps earlier than its chain's Vt trades gave;
+  the ECO's chain trades aim every partition at one median target and do not bound the spread across the hierarchy.
 - The functional-mode budgets of the scan ports: in functional mode those ports carry no data, and only shift mode
   times them for real.

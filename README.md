@@ -61,7 +61,7 @@ Closed:
 Open (details and figures in `signoff/pending` and runs R16 and R14):
 - the top's setup at sign-off: -13.2 ps at 2 endpoints, the functional-mode timing of `scan_in[123]` and `scan_in[132]`, wired from the spine's edge straight into partition 5 over 23 fF of wire behind small buffers at SLVT; the ECO after routing changes only Vt and cannot size them up;
 - the top's power and IR drop in the sign-off command, which stops on the locked SRAM power entry at the top (a `tool:` row in `signoff/pending`, tried again with signoff 1.6d in R16). The project's own checks stand in: the power-ratio script for the power, and the drop checks `top-ir` and `partition-ir` (PSM) for the drop;
-- skew across the hierarchy: 107.0 ps at SS in flat timing of R16's top, over the 100 ps limit (R14's top met it at 97.1 ps);
+- skew across the hierarchy: 107.0 ps at SS in flat timing of R16's top, over the 100 ps limit (R14's top met it at 97.1 ps), set by partition 1, whose register median stayed 20 ps above the target that the ECO's clock trades gave the other seven;
 - flat timing across the hierarchy at SS (R16): setup -9.5 ps at 4 endpoints, the worst from partition 1's scan chain out to `scan_out[28]`, and hold -13.6 ps at `scan_in[194]` into a top register's scan input, whose budget in the flat run follows a mean clock arrival over the partitions' registers too; shift mode is now timed flat and misses hold at the same port by 11.0 ps;
 - the ECO stage after routing changes only cells' Vt: a repair that adds or moves cells could not be made to reroute only the changed nets (run R13 records why).
 
