@@ -102,7 +102,7 @@ bank-build: kit
 	$(KIT_MAKE) audit NETLIST=$(BANK_RESULTS_FINAL)/6_final.v
 
 top-build: bank-build
-	$(TOP_MAKE) top-place top-cts top-route top-eco TOP_CORES=8
+	$(TOP_MAKE) top-place top-cts top-route top-eco top-eco-markers top-eco-markers-case TOP_CORES=8
 	$(TOP_MAKE) top-routed-image top-scan-sim top-scan-sim-case top-final-check TOP_VARIANT=eco TOP_CORES=8
 	$(KIT_MAKE) audit NETLIST=$(TOP_RESULTS_FINAL)/6_final.v BLOCKS=ris_bank
 

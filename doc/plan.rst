@@ -290,6 +290,9 @@ Every partition clock pin is brought up to that arrival less the partition's med
 The advance favours the paths out of the partitions, whose ``plane_busy`` outputs cross the spine into the ports' logic.
 Each partition's own registers spread from 52 ps before to 31 ps after its median, and the top's about 30 ps around the target, so a larger advance would break the 100 ps limit on skew across the hierarchy.
 The added delay is a chain of tree buffers on the highest net whose whole subtree is early.
+After routing, the ECO on the routed database trades the flavour of the buffers above each partition pin between SLVT, LVT and RVT, towards the same target, as long as hold and the worst setup slack keep their floors.
+Each trade is weighed by the partitions' squared distances from the target and, ten times over, by the square of the amount by which the span from the earliest to the latest register of both levels (each partition counted from 52 ps before to 31 ps after its median) exceeds the 100 ps limit less an 8 ps margin.
+A buffer above a partition may also clock up to 64 of the top's registers, whose arrivals then count in the span, because the chain above partition 1 also drives a chain of delay buffers to top registers.
 Chains kept below the clock gates would stop with their branch in idle, but they left the gates' own clock pins far ahead of their registers, and the gates' enables then missed setup.
 
 The scan chains are stitched by place before the tree exists, so most links joined flops on different branches.
@@ -342,7 +345,7 @@ The approved list is derived at build time from the installed kit by removal onl
 It removes every cell with a fractional drive, every AOI and OAI cell with a three-high stack together with the AO and OA cells built on such a stage, and every SLVT flop, latch and clock gate.
 Physical-only cells (tap, filler, decap, tie) are not logic cells.
 SLVT combinational cells are held to 32% of instances at each level.
-The top is synthesized and placed from LVT and RVT cells only, because synthesis with SLVT filled its crossbars with SLVT beyond that share; only its ECO after routing takes single combinational cells and clock buffers on failing paths to their SLVT twin.
+The top is synthesized and placed from LVT and RVT cells only, because synthesis with SLVT filled its crossbars with SLVT beyond that share; only its ECO after routing takes single combinational cells and clock buffers on failing paths to their SLVT twin, or single cells to another drive of the same flavour.
 The list feeds the don't-use list of synthesis, clock tree, repair and fill, and an audit counts every instance of each final netlist against it.
 
 Scan

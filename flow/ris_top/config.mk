@@ -157,6 +157,13 @@ export TOP_ECO_HOLD_MARGIN = 5
 # Clock buffers above the top's latest registers are made faster where every register below them lies within
 # this window of the latest (ps), so that no earlier register moves further from the others.
 export TOP_ECO_LATE_WINDOW = 15
+# The partitions' clock trades weigh the span of all registers over TOP_SKEW_LIMIT less TOP_SKEW_MARGIN this
+# many times over their squared distances from the target, and may trade a buffer whose branch also clocks up
+# to TOP_ECO_BRANCH_REGISTERS of the top's registers (62 above partition 1 in R17).
+export TOP_ECO_SPAN_WEIGHT = 10
+export TOP_ECO_BRANCH_REGISTERS = 64
+# The sized cells' nets are routed in one pass of the detailed router (eco.tcl).
+export TOP_ECO_ROUTE_END_ITERATION = 1
 
 # FINISH
 # The stream takes each partition's routed layout, which carries its SRAMs.

@@ -2,18 +2,22 @@
 # Run on the routed database before fill, in a flow variant of its own (top.mk, top-eco), which then
 # finishes as the main flow does; sign-off and the final checks read that variant.
 #
-# The repair works on the extracted parasitics and changes only cells' threshold voltage. An ASAP7 cell's
+# The repair works on the extracted parasitics and first changes cells' threshold voltage. An ASAP7 cell's
 # SL, L and R flavours share their layout but for the implant, so no wire moves and nothing is routed again.
-# Repair that adds or moves cells needs global routes, which a routed database no longer holds (RSZ-0074),
-# and global routing it again made the detailed router route every net anew.
+# Repair that adds cells needs global routes, which a routed database no longer holds (RSZ-0074), and global
+# routing it again made the detailed router route every net anew. A path that the Vt swaps leave failing
+# takes another drive of the same function in place of one of its cells; only that cell's nets are routed
+# again, within the global routes that the database keeps.
 #
-# Two sessions: ECO_PHASE=plan extracts, decides the swaps and writes them to eco_swaps.txt; ECO_PHASE=apply
-# makes them on the routed database as it came. The extraction takes the router's patches off the wires in
-# memory, so a database written after it loses them (R13: 11,476 M2 minimum-area markers).
+# Sessions: ECO_PHASE=plan extracts, decides the swaps and writes them to eco_swaps.txt; ECO_PHASE=apply
+# makes them on the routed database as it came, and routes the sized cells' nets; ECO_PHASE=markers runs the
+# same router pass on the routed database with no change, for the comparison of its markers
+# (scripts/eco_markers.py). The extraction takes the router's patches off the wires in memory, so a database
+# written after it loses them (R13: 11,476 M2 minimum-area markers).
 #
 # Steps of the plan: drivers over the slew target; data cells on paths under the setup margin (R to L, L to SL);
 # clock buffers above the top's latest registers; the partitions' clock chains towards the skew target; the
-# data cells again. Hold keeps its floor throughout.
+# data cells again; sizing on paths still under the margin. Hold keeps its floor throughout.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_base.odb 5_1_grt.sdc
 set block [ord::get_db_block]
@@ -24,9 +28,96 @@ if { [[ord::get_db] findMaster INVx1_ASAP7_75t_SL] == "NULL" } {
 }
 set swap_file $::env(RESULTS_DIR)/eco_swaps.txt
 
+proc vt_twin { master vt } {
+  set base [regsub {_(SL|L|R)$} [$master getName] ""]
+  return [[ord::get_db] findMaster ${base}_$vt]
+}
+
+# A sized cell is wider than the one it replaces: it is legalised with every other cell fixed in place, and
+# the nets of each cell that changed size or moved lose their wires and are routed again. The detailed
+# router keeps the other nets' wires and routes those nets within their global routes, which the database
+# keeps.
+# The router's settings are the flow's (detail_route.tcl), but for the number of passes.
+proc eco_detailed_route { report } {
+  set arguments {}
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  # One pass: the router's first pass routes the open nets and keeps the other wires, and it reads some 500
+  # markers on the reloaded routing that the flow's own routing ended without (R17); later passes only
+  # moved those about. The markers are compared with a plain reload of the routed database (eco_markers.py).
+  lappend arguments -droute_end_iter $::env(TOP_ECO_ROUTE_END_ITERATION)
+  log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/$report \
+    -output_maze $::env(RESULTS_DIR)/[file rootname $report]_maze.log {*}$arguments -verbose 1
+}
+
+proc eco_route { resized } {
+  set block [ord::get_db_block]
+  set locations [dict create]
+  set held {}
+  foreach inst [$block getInsts] {
+    dict set locations [$inst getName] [$inst getLocation]
+    if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $resized [$inst getName]] } {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set nets [dict create]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $resized $name] && [dict get $locations $name] == [$inst getLocation] } {
+      continue
+    }
+    lassign [dict get $locations $name] x0 y0
+    lassign [$inst getLocation] x1 y1
+    puts [format "ECO: %s (%s) moved by %.3f um" $name [[$inst getMaster] getName] \
+      [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron]) }]]
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO: $moved cells sized or moved, [dict size $nets] nets to route again"
+  set stream [open $::env(RESULTS_DIR)/eco_routed_nets.txt w]
+  puts $stream [join [dict keys $nets] "\n"]
+  close $stream
+  eco_detailed_route 5_2_eco_route_drc.rpt
+  if { ![design_is_routed] } {
+    utl::error FLW 982 "ECO: the design has unrouted nets after the sized cells' routing"
+  }
+}
+
+# The markers that the router reads on the routed database as it came, with no change: the comparison for
+# the apply session's markers.
+if { $::env(ECO_PHASE) == "markers" } {
+  eco_detailed_route 5_2_eco_reload_drc.rpt
+  exit
+}
+
+# The sized cells are routed before any Vt swap, in their flavour as placed, so that the router meets only the
+# masters that routed the database; the Vt swaps follow.
 if { $::env(ECO_PHASE) == "apply" } {
+  file delete -force $::env(RESULTS_DIR)/eco_routed_nets.txt
+  set swaps {}
   set stream [open $swap_file r]
-  set count 0
   while { [gets $stream line] >= 0 } {
     lassign $line inst_name master_name
     set inst [$block findInst $inst_name]
@@ -34,11 +125,32 @@ if { $::env(ECO_PHASE) == "apply" } {
     if { $inst == "NULL" || $master == "NULL" } {
       utl::error FLW 981 "ECO: cannot swap $inst_name to $master_name"
     }
-    $inst swapMaster $master
-    incr count
+    lappend swaps [list $inst $master]
   }
   close $stream
-  puts "ECO: $count swaps made on the routed database"
+  set resized [dict create]
+  foreach swap $swaps {
+    lassign $swap inst master
+    set placed [[$inst getMaster] getName]
+    if { [regsub {_(SL|L|R)$} $placed ""] != [regsub {_(SL|L|R)$} [$master getName] ""] } {
+      regexp {_(SL|L|R)$} $placed -> vt
+      set interim [vt_twin $master $vt]
+      if { $interim == "NULL" } {
+        utl::error FLW 983 "ECO: [$master getName] has no twin in the flavour of $placed"
+      }
+      $inst swapMaster $interim
+      dict set resized [$inst getName] 1
+    }
+  }
+  puts "ECO: [llength $swaps] swaps to make on the routed database, [dict size $resized] of them to other sizes"
+  if { [dict size $resized] > 0 } {
+    eco_route $resized
+  }
+  foreach swap $swaps {
+    lassign $swap inst master
+    $inst swapMaster $master
+  }
+  puts "ECO: [llength $swaps] swaps made"
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
   exit
 }
@@ -89,10 +201,6 @@ foreach inst [$block getInsts] {
   dict set before_masters [$inst getName] [[$inst getMaster] getName]
 }
 
-proc vt_twin { master vt } {
-  set base [regsub {_(SL|L|R)$} [$master getName] ""]
-  return [[ord::get_db] findMaster ${base}_$vt]
-}
 
 # The cell list is read from DONT_USE_CELLS itself: the SL views were read before their library, so the tool
 # marks every SL cell dont-use (ORD-2056), and unset_dont_use does not take that back.
@@ -177,8 +285,9 @@ proc faster_twin { inst } {
   return [expr { [twin_allowed $twin] ? $twin : "NULL" }]
 }
 
-set setup_margin [expr { $::env(TOP_ECO_SETUP_MARGIN) / 1000.0 }]
-set hold_margin [expr { $::env(TOP_ECO_HOLD_MARGIN) / 1000.0 }]
+# Margins and slacks in ps, the SDC's unit. Up to R16 the setup margin was given in ns here, so that the
+# repair took only failing paths.
+set setup_margin $::env(TOP_ECO_SETUP_MARGIN)
 set hold_floor [expr { min($::env(TOP_ECO_HOLD_MARGIN), [sta::time_sta_ui [sta::worst_slack_cmd min]]) }]
 set vt_swaps 0
 proc vt_repair { } {
@@ -233,37 +342,51 @@ report_eco "After the Vt repair"
 # PARTITION CLOCKS
 # The partitions' clock pins read 12 to 62 ps earlier on the routed top than on the global routes that set
 # them (R13), and not by the same amount, so the skew across the hierarchy missed its limit. Each partition's
-# buffers that feed partitions alone are traded here between SL, L and R, towards the top's latest register less
+# buffers above its clock pin are traded here between SL, L and R, towards the top's latest register less
 # TOP_SKEW_LIMIT, TOP_BANK_CLOCK_SPREAD's early part and TOP_SKEW_MARGIN: one swap a round, the one that most
-# lowers the partitions' summed squared errors, as long as hold keeps its floor and the worst setup slack
-# does not fall. Without that guard, R13's partitions 3 and 7 came 21 ps later, which brought the skew from
-# 129 to about 108 ps but took setup from -38.4 to -59.8 ps on their plane_busy paths.
+# lowers the partitions' summed squared errors plus TOP_ECO_SPAN_WEIGHT times the square of the span of all
+# registers over the limit less the margin, as long as hold keeps its floor and the worst setup slack does not
+# fall. Without that guard, R13's partitions 3 and 7 came 21 ps later, which brought the skew from 129 to
+# about 108 ps but took setup from -38.4 to -59.8 ps on their plane_busy paths.
 proc bank_pin_arrival { inst } {
   return [get_property [get_pins "[$inst getName]/core_clk"] arrival_max_rise]
 }
 
-# Buffers above a partition's clock pin whose branch feeds partitions alone, nearest first: a swap in one of
-# them moves every partition below it and no register of the top.
+# Buffers above a partition's clock pin whose branch feeds partitions, and at most TOP_ECO_BRANCH_REGISTERS of
+# the top's registers, nearest first: a swap in one of them moves every partition and register below it. The
+# chain above R16's partition 1 also fed a chain of delay buffers to top registers, so that none of its buffers
+# could be traded and the partition stayed 19.4 ps over the target. The top registers below a candidate are
+# read with the partitions where the span of the arrivals is measured.
 proc partition_branch { net } {
-  set banks {}
+  set sinks {}
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
       continue
     }
     set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
     if { [[$inst getMaster] isBlock] } {
-      lappend banks [$inst getName]
-    } elseif { [string match BUF* [[$inst getMaster] getName]] } {
-      set below [partition_branch [[$inst getFirstOutput] getNet]]
+      lappend sinks [$inst getName]
+    } elseif { [regexp {^(BUF|ICG)} $master] } {
+      set output [$inst getFirstOutput]
+      if { $output == "NULL" || [$output getNet] == "NULL" } {
+        continue
+      }
+      set below [partition_branch [$output getNet]]
       if { $below == "" } {
         return ""
       }
-      lappend banks {*}$below
+      lappend sinks {*}$below
+    } elseif { [regexp {^(DF|SDF)} $master] } {
+      lappend sinks "[$inst getName]/CLK"
     } else {
       return ""
     }
   }
-  return $banks
+  if { [llength $sinks] == 0 } {
+    return ""
+  }
+  return $sinks
 }
 
 proc bank_buffers { inst } {
@@ -275,11 +398,12 @@ proc bank_buffers { inst } {
       break
     }
     set buffer [$driver getInst]
-    set banks [partition_branch [[$buffer getFirstOutput] getNet]]
-    if { $banks == "" } {
+    set sinks [partition_branch [[$buffer getFirstOutput] getNet]]
+    set registers [lsearch -all -inline -glob $sinks */CLK]
+    if { $sinks == "" || [llength $registers] > $::env(TOP_ECO_BRANCH_REGISTERS) } {
       break
     }
-    lappend buffers [list $buffer $banks]
+    lappend buffers [list $buffer $registers]
     set net [[$buffer findITerm A] getNet]
   }
   return $buffers
@@ -443,14 +567,61 @@ proc bank_errors { banks target } {
   }
   return $errors
 }
+# The limit binds the span from the earliest registers, a partition's or the top's, to the latest, not the
+# squared errors: R16's partition 1 stayed 19.4 ps over the target, where each swap above it moved a partition
+# at the target as well, and the skew read flat was 107.0 ps. The span over the limit less the margin counts
+# its square ten times over the squared errors.
+# The top registers below the candidates are read at each trial; the others stay where they are.
+set moved_registers [dict create]
+dict for {name entry} $candidates {
+  foreach pin [lindex $entry 1] {
+    dict set moved_registers $pin [get_pins $pin]
+  }
+}
+proc top_register_range { } {
+  global moved_registers
+  set earliest 1e9
+  set latest -1e9
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || $iterm == "" || [[[$iterm getInst] getMaster] isBlock]
+         || [dict exists $moved_registers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set earliest [expr { min($earliest, $arrival) }]
+    set latest [expr { max($latest, $arrival) }]
+  }
+  return [list $earliest $latest]
+}
+lassign [top_register_range] fixed_earliest fixed_latest
+puts [format "ECO: the top's core_clk registers from %.1f to %.1f ps, %d of them below the candidates" \
+  $fixed_earliest $fixed_latest [dict size $moved_registers]]
+proc span_excess { errors } {
+  global target bank_early bank_late moved_registers fixed_earliest fixed_latest
+  set earliest $fixed_earliest
+  set latest $fixed_latest
+  dict for {name pin} $moved_registers {
+    set arrival [get_property $pin arrival_max_rise]
+    set earliest [expr { min($earliest, $arrival) }]
+    set latest [expr { max($latest, $arrival) }]
+  }
+  set high [tcl::mathfunc::max {*}$errors]
+  set low [tcl::mathfunc::min {*}$errors]
+  set span [expr { max($latest, $target + $high + $bank_late) - min($earliest, $target + $low - $bank_early) }]
+  return [expr { max(0.0, $span - ($::env(TOP_SKEW_LIMIT) - $::env(TOP_SKEW_MARGIN))) }]
+}
 proc error_cost { errors } {
   set cost 0.0
   foreach error $errors {
     set cost [expr { $cost + $error * $error }]
   }
-  return $cost
+  set excess [span_excess $errors]
+  return [expr { $cost + $::env(TOP_ECO_SPAN_WEIGHT) * $excess * $excess }]
 }
 set setup_floor [expr { [sta::time_sta_ui [sta::worst_slack_cmd max]] - 0.5 }]
+# Hold may not fall under the margin, or under what the trades have reached where that is less.
+set trade_hold_floor $hold_floor
 set start [bank_errors $banks $target]
 set cost [error_cost $start]
 set bank_swaps 0
@@ -467,7 +638,7 @@ for { set round 0 } { $round < 24 } { incr round } {
       }
       $buffer swapMaster $twin
       set trial [error_cost [bank_errors $banks $target]]
-      if { $trial < $best_cost - 1.0 && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $hold_floor
+      if { $trial < $best_cost - 1.0 && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $trade_hold_floor
            && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $setup_floor } {
         set best [list $buffer $twin]
         set best_cost $trial
@@ -480,12 +651,16 @@ for { set round 0 } { $round < 24 } { incr round } {
   }
   [lindex $best 0] swapMaster [lindex $best 1]
   set cost $best_cost
+  set trade_hold_floor [expr { max($trade_hold_floor,
+    min($::env(TOP_ECO_HOLD_MARGIN), [sta::time_sta_ui [sta::worst_slack_cmd min]])) }]
   incr bank_swaps
 }
 foreach inst $banks error $start {
   puts [format "ECO: %s register median %.1f ps, %.1f ps before" [$inst getName] \
     [expr { [bank_pin_arrival $inst] + $::env(TOP_BANK_CLOCK_LATENCY) }] [expr { $error + $target }]]
 }
+puts [format "ECO: span of the registers %.1f ps over the limit less the margin, %.1f ps before" \
+  [span_excess [bank_errors $banks $target]] [span_excess $start]]
 puts "ECO: $bank_swaps swaps in the partitions' chains"
 refresh_budgets
 report_eco "After the partition clocks"
@@ -494,6 +669,108 @@ report_eco "After the partition clocks"
 vt_repair
 report_eco "After the second Vt repair"
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format end
+report_checks -path_delay max -digits 1 -fields {slew cap fanout}
+
+# SIZING
+# Paths still under the setup margin after the Vt repair take other drives: on each, the data cell whose
+# other drive strength of the same function and flavour most raises the endpoint's slack, one cell a path a
+# round, as long as hold keeps its floor and neither the worst setup slack nor the total negative slack
+# falls. A sized cell has another width, so the apply session legalises it among fixed neighbours and routes
+# its nets again (R16: scan_in[123] reached partition 5 over 23 fF behind a BUFx3 at SL, 91 ps of slew).
+proc drive_family { master } {
+  if { ![regexp {^(.+)x(p?[0-9]+(p[0-9]+)?f?)_ASAP7_75t_(SL|L|R)$} [$master getName] -> base drive - vt] } {
+    return {}
+  }
+  set terms [lsort [lmap mterm [$master getMTerms] { $mterm getName }]]
+  set family {}
+  foreach lib_cell [get_lib_cells -quiet "${base}x*_ASAP7_75t_$vt"] {
+    set name [get_name $lib_cell]
+    if { $name == [$master getName] || ![regexp "^${base}x(p?\[0-9\]+(p\[0-9\]+)?f?)_ASAP7_75t_$vt\$" $name] } {
+      continue
+    }
+    set candidate [[ord::get_db] findMaster $name]
+    if { ![twin_allowed $candidate] } {
+      continue
+    }
+    if { [lsort [lmap mterm [$candidate getMTerms] { $mterm getName }]] != $terms } {
+      continue
+    }
+    lappend family $candidate
+  }
+  return $family
+}
+
+proc endpoint_slack { pin } {
+  return [get_property $pin slack_max]
+}
+
+proc size_repair { } {
+  global setup_margin hold_floor
+  set sized [dict create]
+  for { set round 1 } { $round <= 8 } { incr round } {
+    set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max $setup_margin]
+    # Each path's endpoint and cells are read before any swap: a swap updates the timing, which frees the
+    # paths found.
+    set cases {}
+    foreach path $paths {
+      set drivers {}
+      foreach point [get_property $path points] {
+        set iterm [sta::sta_to_db_pin [get_property $point pin]]
+        if { $iterm != "NULL" && $iterm != "" && [$iterm isOutputSignal] } {
+          lappend drivers [$iterm getInst]
+        }
+      }
+      lappend cases [list [get_property $path endpoint] $drivers]
+    }
+    set changed 0
+    foreach case $cases {
+      lassign $case endpoint drivers
+      set setup_floor [expr { [sta::time_sta_ui [sta::worst_slack_cmd max]] - 0.1 }]
+      set tns_floor [expr { [sta::time_sta_ui [sta::total_negative_slack_cmd max]] - 0.1 }]
+      set best ""
+      set best_slack [expr { [endpoint_slack $endpoint] + 0.5 }]
+      foreach inst $drivers {
+        if { [dict exists $sized [$inst getName]] || ![data_cell $inst]
+             || [regexp {^(DF|SDF|DH|DL|ICG)} [[$inst getMaster] getName]] } {
+          continue
+        }
+        set master [$inst getMaster]
+        foreach candidate [drive_family $master] {
+          $inst swapMaster $candidate
+          set slack [endpoint_slack $endpoint]
+          if { $slack > $best_slack && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $hold_floor
+               && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $setup_floor
+               && [sta::time_sta_ui [sta::total_negative_slack_cmd max]] >= $tns_floor } {
+            set best [list $inst $candidate]
+            set best_slack $slack
+          }
+          $inst swapMaster $master
+        }
+      }
+      if { $best != "" } {
+        lassign $best inst candidate
+        puts [format "  %s: %s -> %s, %s at %.1f ps" [$inst getName] [[$inst getMaster] getName] \
+          [$candidate getName] [get_full_name $endpoint] $best_slack]
+        dict set sized [$inst getName] 1
+        $inst swapMaster $candidate
+        incr changed
+      }
+    }
+    puts [format "ECO sizing round %d: %d paths, %d cells sized, setup %.1f ps, hold %.1f ps" $round \
+      [llength $paths] $changed [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+      [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    if { $changed == 0 } {
+      break
+    }
+  }
+  puts "ECO: [dict size $sized] cells sized on setup paths"
+}
+size_repair
+# The sized cells' nets read their extraction again, with the new pins' loads.
+read_extraction
+refresh_budgets
+report_eco "After the sizing"
 report_checks -path_delay max -digits 1 -fields {slew cap fanout}
 
 # The swaps, for the apply session.

@@ -87,6 +87,31 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS_DIR)/5_2_route.odb $(TOP_RESULTS_D
 	$(TOP_ECO_ORFS) do-gds
 	$(MAKE) -f $(TOP_FLOW_DIR)/top.mk top-gds-check TOP_VARIANT=$(TOP_ECO_VARIANT)
 
+# The router's markers after the ECO's routing of its sized cells, against a plain reload of the routed
+# database (scripts/eco_markers.py). With no sized cell, nothing was routed again.
+.PHONY: top-eco-markers
+top-eco-markers: $(TOP_ECO_REPORTS)/eco_markers.txt
+$(TOP_ECO_REPORTS)/eco_markers.txt: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_PROJECT)/scripts/eco_markers.py
+	if [ -s $(TOP_ECO_RESULTS)/eco_routed_nets.txt ]; then \
+	  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_markers ECO_PHASE=markers && \
+	  $(PYTHON_EXE) $(TOP_PROJECT)/scripts/eco_markers.py $(TOP_ECO_REPORTS)/5_2_eco_reload_drc.rpt \
+	    $(TOP_ECO_REPORTS)/5_2_eco_route_drc.rpt $(TOP_ECO_RESULTS)/eco_routed_nets.txt > $@.tmp \
+	  || { cat $@.tmp; exit 1; }; \
+	else \
+	  echo "no cell was sized; no net was routed again" > $@.tmp; \
+	fi
+	mv $@.tmp $@
+	cat $@
+
+# A reload with two markers against an ECO report with one more and one on a routed net.
+.PHONY: top-eco-markers-case
+top-eco-markers-case:
+	mkdir -p $(TOP_WORK)/cases
+	! $(PYTHON_EXE) $(TOP_PROJECT)/scripts/eco_markers.py $(TOP_PROJECT)/tests/cases/eco_markers/reload.rpt \
+	  $(TOP_PROJECT)/tests/cases/eco_markers/eco.rpt $(TOP_PROJECT)/tests/cases/eco_markers/nets.txt \
+	  > $(TOP_WORK)/cases/eco_markers.log
+	$(call top_expect_failures,$(TOP_PROJECT)/tests/cases/eco_markers/expect.txt,$(TOP_WORK)/cases/eco_markers.log)
+
 top-route-trial:
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/route_trial.tcl RUN_LOG_NAME_STEM=3_9_route_trial
 
