@@ -45,7 +45,7 @@ The RTL is frozen at commit `fadb6d4` (see the plan, RTL freeze).
 
 Figures marked as placed or synthesized are estimates before extraction, and every SRAM figure rests on the kit's typical-only fakeram view.
 The runs table is in [runs/runs.rst](runs/runs.rst), with the commit behind each run, and the list of open items in `signoff/pending`.
-The partition's sign-off figures (R06) come from the database built at commit `501da2c` and the run recorded at `f46f7f9`; the same netlist and DEF came out again in run R11. Run R11 is `make -j2 signoff` from a clean clone of commit `4cef9f5`. Run R14 took R13's top, built in the working build with the flow of `e0639e4` through global routing, through detailed routing and the ECO stage of `0a209e3`, on R11's partition. Run R15 made the same figures with `make -j2 signoff` from a clean clone of `d937f8f`. Run R16 rebuilt the top from synthesis with the flow of `d13ba48` and `3a4f837` in the working build, on R11's partition and its views written anew. Run R17 took R16's routed database through the ECO stage of the commit that records it, in the working build; `make signoff` from a clean checkout has not been run with the R16 and R17 flows.
+The partition's sign-off figures (R06) come from the database built at commit `501da2c` and the run recorded at `f46f7f9`; the same netlist and DEF came out again in run R11. Run R11 is `make -j2 signoff` from a clean clone of commit `4cef9f5`. Run R14 took R13's top, built in the working build with the flow of `e0639e4` through global routing, through detailed routing and the ECO stage of `0a209e3`, on R11's partition. Run R15 made the same figures with `make -j2 signoff` from a clean clone of `d937f8f`. Run R16 rebuilt the top from synthesis with the flow of `d13ba48` and `3a4f837` in the working build, on R11's partition and its views written anew. Run R17 took R16's routed database through the ECO stage of `342d65e`, in the working build; `make signoff` from a clean checkout has not been run with the R16 and R17 flows.
 
 ## What is closed and what is open
 
