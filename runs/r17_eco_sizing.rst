@@ -29,8 +29,8 @@ What changed
   the worst setup slack and the total negative slack keep their floors. The paths' cells are read before any trial
   swap, since a timing update frees the paths found (an earlier draft aborted in ``get_property``).
 - The apply session swaps each sized cell to its new size in the flavour that was routed, legalises it with every
-  other cell fixed, removes the wires of its nets and routes them with one pass of the detailed router (two
-  iterations, 0 and 1, with ``-droute_end_iter 1``), which keeps every other wire, within the global routes that
+  other cell fixed, removes the wires of its nets and routes them with the detailed router's iterations 0 and 1
+  (``-droute_end_iter 1``), which keep every other wire, within the global routes that
   the database holds. The Vt swaps follow.
 - The trades above the partitions may take a buffer whose branch also clocks up to 64 top registers, and weigh
   each trade by the squared errors plus ten times the square of the span over the limit less the margin (92 ps),

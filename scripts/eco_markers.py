@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Router markers after the ECO's routing, against the routed database reloaded without change.
 
-The ECO routes the nets of its sized cells again with one pass of the detailed router, which keeps every
-other wire. On a reloaded database the router reads markers that the flow's own routing ended without. This
-check passes only if the ECO's report holds no marker beyond those of the plain reload, and no marker on a
+The ECO routes the nets of its sized cells again with two iterations of the detailed router, which keep
+every other wire. On a reloaded database the router reads markers that the flow's own routing ended without.
+This check passes only if the ECO's report holds no marker beyond those of the plain reload, and no marker on a
 net that the ECO routed. Every marker of both reports must parse; a missing or empty file fails.
 
 Usage: eco_markers.py RELOAD_REPORT ECO_REPORT ROUTED_NETS

@@ -162,7 +162,7 @@ export TOP_ECO_LATE_WINDOW = 15
 # to TOP_ECO_BRANCH_REGISTERS of the top's registers (62 above partition 1 in R17).
 export TOP_ECO_SPAN_WEIGHT = 10
 export TOP_ECO_BRANCH_REGISTERS = 64
-# The sized cells' nets are routed in one pass of the detailed router (eco.tcl).
+# The sized cells' nets are routed in the detailed router's iterations 0 and 1 (eco.tcl).
 export TOP_ECO_ROUTE_END_ITERATION = 1
 
 # FINISH

@@ -47,9 +47,10 @@ proc eco_detailed_route { report } {
   append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  # One pass: the router's first pass routes the open nets and keeps the other wires, and it reads some 500
-  # markers on the reloaded routing that the flow's own routing ended without (R17); later passes only
-  # moved those about. The markers are compared with a plain reload of the routed database (eco_markers.py).
+  # Iterations 0 and 1 (-droute_end_iter 1): the first routes the open nets and keeps the other wires. The
+  # router reads some 460 markers on the reloaded routing that the flow's own routing ended without (R17), and
+  # later iterations only moved those about. The markers are compared with the same iterations on the routed
+  # database with no change (scripts/eco_markers.py).
   lappend arguments -droute_end_iter $::env(TOP_ECO_ROUTE_END_ITERATION)
   log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/$report \
     -output_maze $::env(RESULTS_DIR)/[file rootname $report]_maze.log {*}$arguments -verbose 1
