@@ -154,6 +154,12 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # flow's slew target, then data cells on paths under the setup margin, as long as hold keeps its margin (ps).
 export TOP_ECO_SETUP_MARGIN = 10
 export TOP_ECO_HOLD_MARGIN = 5
+# Port paths (ps): setup to output ports, and hold from input ports at the slow corner. The SDC counts port
+# budgets from the register nearest the mean clock arrival, which at the top leaves the partitions' registers
+# out; read flat, with them, the reference moved the outputs' required time 16.3 ps earlier and the inputs'
+# hold 23.1 ps later at SS (R17), so these margins cover both readings.
+export TOP_ECO_PORT_SETUP_MARGIN = 30
+export TOP_ECO_PORT_HOLD_MARGIN = 30
 # Clock buffers above the top's latest registers are made faster where every register below them lies within
 # this window of the latest (ps), so that no earlier register moves further from the others.
 export TOP_ECO_LATE_WINDOW = 15

@@ -17,7 +17,9 @@
 #
 # Steps of the plan: drivers over the slew target; data cells on paths under the setup margin (R to L, L to SL);
 # clock buffers above the top's latest registers; the partitions' clock chains towards the skew target; the
-# data cells again; sizing on paths still under the margin. Hold keeps its floor throughout.
+# data cells again; sizing on paths still under the margin; slower cells after input ports whose hold is under
+# the port margin at the slow corner. Paths to output ports are repaired to the port margin for setup. Hold
+# keeps its floor throughout.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_base.odb 5_1_grt.sdc
 set block [ord::get_db_block]
@@ -289,24 +291,56 @@ proc faster_twin { inst } {
 # Margins and slacks in ps, the SDC's unit. Up to R16 the setup margin was given in ns here, so that the
 # repair took only failing paths.
 set setup_margin $::env(TOP_ECO_SETUP_MARGIN)
+# PORT MARGINS
+# The SDC counts the port budgets from the register nearest the mean clock arrival. Here the partitions are
+# blocks, and the mean is the top's registers'; read flat, with the partitions' registers among them, another
+# register gives the reference (R17: output ports' required time 16.3 ps earlier, input ports' hold 23.1 ps
+# later at SS). Paths to output ports are repaired to TOP_ECO_PORT_SETUP_MARGIN and paths from input ports to
+# TOP_ECO_PORT_HOLD_MARGIN, so that both readings pass.
+set port_setup_margin $::env(TOP_ECO_PORT_SETUP_MARGIN)
+set port_hold_margin $::env(TOP_ECO_PORT_HOLD_MARGIN)
+# Each path's endpoint and cells are read as soon as it is found: a later search, or a swap that updates the
+# timing, frees the paths found.
+proc path_cases { paths } {
+  set cases {}
+  foreach path $paths {
+    set insts {}
+    set drivers {}
+    foreach point [get_property $path points] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if { $iterm == "NULL" || $iterm == "" } {
+        continue
+      }
+      lappend insts [$iterm getInst]
+      if { [$iterm isOutputSignal] } {
+        lappend drivers [$iterm getInst]
+      }
+    }
+    lappend cases [list [get_property $path endpoint] $insts $drivers]
+  }
+  return $cases
+}
+
+# Paths under the setup margin, and paths to output ports under the port margin: {endpoint cells drivers}.
+proc setup_cases { count } {
+  global setup_margin port_setup_margin
+  set cases [path_cases [find_timing_paths -path_delay max -sort_by_slack -group_path_count $count \
+    -endpoint_path_count 1 -slack_max $setup_margin]]
+  return [concat $cases [path_cases [find_timing_paths -path_delay max -to [all_outputs] -sort_by_slack \
+    -group_path_count $count -endpoint_path_count 1 -slack_max $port_setup_margin]]]
+}
 set hold_floor [expr { min($::env(TOP_ECO_HOLD_MARGIN), [sta::time_sta_ui [sta::worst_slack_cmd min]]) }]
 set vt_swaps 0
 proc vt_repair { } {
   global setup_margin hold_floor vt_swaps
   for { set round 1 } { $round <= 12 } { incr round } {
-    set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 400 -endpoint_path_count 1 \
-      -slack_max $setup_margin]
-    if { [llength $paths] == 0 } {
+    set cases [setup_cases 400]
+    if { [llength $cases] == 0 } {
       break
     }
     set swapped {}
-    foreach path $paths {
-      foreach point [get_property $path points] {
-        set iterm [sta::sta_to_db_pin [get_property $point pin]]
-        if { $iterm == "NULL" || $iterm == "" } {
-          continue
-        }
-        set inst [$iterm getInst]
+    foreach case $cases {
+      foreach inst [lindex $case 1] {
         if { [dict exists $swapped [$inst getName]] || ![data_cell $inst] } {
           continue
         }
@@ -321,7 +355,7 @@ proc vt_repair { } {
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     puts [format "ECO round %d: %d paths, %d cells made faster, setup %.1f ps, hold %.1f ps" $round \
-      [llength $paths] [dict size $swapped] $setup $hold]
+      [llength $cases] [dict size $swapped] $setup $hold]
     if { $hold < $hold_floor } {
       dict for {name entry} $swapped {
         lassign $entry inst master
@@ -709,24 +743,10 @@ proc size_repair { } {
   global setup_margin hold_floor
   set sized [dict create]
   for { set round 1 } { $round <= 8 } { incr round } {
-    set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100 -endpoint_path_count 1 \
-      -slack_max $setup_margin]
-    # Each path's endpoint and cells are read before any swap: a swap updates the timing, which frees the
-    # paths found.
-    set cases {}
-    foreach path $paths {
-      set drivers {}
-      foreach point [get_property $path points] {
-        set iterm [sta::sta_to_db_pin [get_property $point pin]]
-        if { $iterm != "NULL" && $iterm != "" && [$iterm isOutputSignal] } {
-          lappend drivers [$iterm getInst]
-        }
-      }
-      lappend cases [list [get_property $path endpoint] $drivers]
-    }
+    set cases [setup_cases 100]
     set changed 0
     foreach case $cases {
-      lassign $case endpoint drivers
+      lassign $case endpoint - drivers
       set setup_floor [expr { [sta::time_sta_ui [sta::worst_slack_cmd max]] - 0.1 }]
       set tns_floor [expr { [sta::time_sta_ui [sta::total_negative_slack_cmd max]] - 0.1 }]
       set best ""
@@ -759,7 +779,7 @@ proc size_repair { } {
       }
     }
     puts [format "ECO sizing round %d: %d paths, %d cells sized, setup %.1f ps, hold %.1f ps" $round \
-      [llength $paths] $changed [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+      [llength $cases] $changed [sta::time_sta_ui [sta::worst_slack_cmd max]] \
       [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     if { $changed == 0 } {
       break
@@ -768,11 +788,162 @@ proc size_repair { } {
   puts "ECO: [dict size $sized] cells sized on setup paths"
 }
 size_repair
+
+# PORT HOLD
+# A path from an input port under TOP_ECO_PORT_HOLD_MARGIN at the slow corner, where the flat reading moves the
+# reference (R17: -13.9 ps flat at SS, +9.2 ps in sign-off; both readings passed at FF), takes a slower cell
+# in place of the first data cell after the port: a smaller drive of the same function, or the same cell in a
+# slower flavour. Of the candidates that keep the setup slack through the cell at TOP_ECO_PORT_SETUP_MARGIN (or
+# where it stood, if lower), the slew of the driver and its loads within the slew target and no new
+# capacitance violation, the one that just reaches the margin is taken, else the one that comes nearest.
+proc drive_strength { master } {
+  if { ![regexp {x(p?)([0-9]+)(p([0-9]+))?f?_ASAP7} [$master getName] -> fraction whole - decimals] } {
+    return 0
+  }
+  if { $fraction == "p" } {
+    return [expr "0.$whole"]
+  }
+  return [expr { $decimals == "" ? double($whole) : double("$whole.$decimals") }]
+}
+
+proc slower_candidates { master } {
+  set drive [drive_strength $master]
+  set candidates {}
+  set bases [list $master]
+  if { ![string match *_R [$master getName]] } {
+    set twin [vt_twin $master R]
+    if { [twin_allowed $twin] } {
+      lappend candidates $twin
+      lappend bases $twin
+    }
+  }
+  foreach base $bases {
+    foreach candidate [drive_family $base] {
+      if { [drive_strength $candidate] < $drive } {
+        lappend candidates $candidate
+      }
+    }
+  }
+  return $candidates
+}
+
+proc slow_hold_slack { startpoint endpoint } {
+  set paths [find_timing_paths -path_delay min -corner slow -from $startpoint -to $endpoint]
+  return [expr { [llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9 }]
+}
+
+proc capacitance_violations { } {
+  with_output_to_variable text { report_check_types -max_capacitance -violators -format end }
+  return [regexp -all -line {VIOLATED} $text]
+}
+
+proc net_slew_ok { inst } {
+  global slew_limit
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set pin [get_pins -quiet "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      if { $pin != "" && [get_property $pin slew_max] > $slew_limit } {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc output_pin { inst } {
+  set output [$inst getFirstOutput]
+  return [get_pins -quiet "[$inst getName]/[[$output getMTerm] getName]"]
+}
+
+proc port_hold_repair { } {
+  global port_hold_margin port_setup_margin
+  set sized [dict create]
+  for { set round 1 } { $round <= 4 } { incr round } {
+    set paths [find_timing_paths -path_delay min -corner slow -from [all_inputs -no_clocks] -sort_by_slack \
+      -group_path_count 200 -endpoint_path_count 1 -slack_max $port_hold_margin]
+    set cases {}
+    foreach path $paths {
+      set first ""
+      foreach point [get_property $path points] {
+        set iterm [sta::sta_to_db_pin [get_property $point pin]]
+        if { $iterm != "NULL" && $iterm != "" && [$iterm isOutputSignal] } {
+          set first [$iterm getInst]
+          break
+        }
+      }
+      lappend cases [list [get_property $path startpoint] [get_property $path endpoint] $first]
+    }
+    set changed 0
+    foreach case $cases {
+      lassign $case startpoint endpoint inst
+      set label "[get_full_name $startpoint] to [get_full_name $endpoint]"
+      if { $inst == "" || ![data_cell $inst] || [regexp {^(DF|SDF|DH|DL|ICG)} [[$inst getMaster] getName]] } {
+        puts [format "  %s: hold %.1f ps, no data cell after the port" $label [slow_hold_slack $startpoint $endpoint]]
+        continue
+      }
+      if { [dict exists $sized [$inst getName]] } {
+        continue
+      }
+      set master [$inst getMaster]
+      set hold [slow_hold_slack $startpoint $endpoint]
+      if { $hold >= $port_hold_margin } {
+        continue
+      }
+      set out [output_pin $inst]
+      set setup_floor [expr { min($port_setup_margin, [get_property $out slack_max]) }]
+      set worst_setup [expr { [sta::time_sta_ui [sta::worst_slack_cmd max]] - 0.1 }]
+      set cap_violations [capacitance_violations]
+      set best ""
+      set best_hold $hold
+      foreach candidate [slower_candidates $master] {
+        $inst swapMaster $candidate
+        set cand_hold [slow_hold_slack $startpoint $endpoint]
+        set ok [expr { $cand_hold > $hold && [get_property [output_pin $inst] slack_max] >= $setup_floor
+                       && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $worst_setup
+                       && [net_slew_ok $inst] && [capacitance_violations] <= $cap_violations }]
+        $inst swapMaster $master
+        if { !$ok } {
+          continue
+        }
+        set reaches [expr { $cand_hold >= $port_hold_margin }]
+        set best_reaches [expr { $best != "" && $best_hold >= $port_hold_margin }]
+        if { $best == "" || ($reaches && (!$best_reaches || $cand_hold < $best_hold))
+             || (!$reaches && !$best_reaches && $cand_hold > $best_hold) } {
+          set best $candidate
+          set best_hold $cand_hold
+        }
+      }
+      if { $best == "" } {
+        puts [format "  %s: hold %.1f ps, no slower cell for %s keeps setup and slew" $label $hold [$inst getName]]
+        continue
+      }
+      puts [format "  %s: %s %s -> %s, hold %.1f -> %.1f ps" $label [$inst getName] [$master getName] \
+        [$best getName] $hold $best_hold]
+      $inst swapMaster $best
+      dict set sized [$inst getName] 1
+      incr changed
+    }
+    puts [format "ECO port hold round %d: %d paths, %d cells slowed, setup %.1f ps, hold %.1f ps" $round \
+      [llength $cases] $changed [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+      [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    if { $changed == 0 } {
+      break
+    }
+  }
+  puts "ECO: [dict size $sized] cells slowed on input ports' hold paths"
+}
+port_hold_repair
 # The sized cells' nets read their extraction again, with the new pins' loads.
 read_extraction
 refresh_budgets
 report_eco "After the sizing"
 report_checks -path_delay max -digits 1 -fields {slew cap fanout}
+puts "Ports: setup to output ports and hold from input ports"
+report_checks -path_delay max -to [all_outputs] -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay min -corner slow -from [all_inputs -no_clocks] -group_path_count 5 -endpoint_path_count 1 -format end
 
 # The swaps, for the apply session.
 set stream [open $swap_file w]

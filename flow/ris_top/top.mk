@@ -76,7 +76,7 @@ TOP_ECO_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk \
                WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_ECO_VARIANT) NUM_CORES=$(TOP_CORES) TOP_ECO_SLVT=1
 .PHONY: top-eco
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS_DIR)/5_2_route.odb $(TOP_RESULTS_DIR)/5_1_grt.sdc $(TOP_FLOW_DIR)/eco.tcl
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS_DIR)/5_2_route.odb $(TOP_RESULTS_DIR)/5_1_grt.sdc $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/config.mk
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS)
 	cp $(TOP_RESULTS_DIR)/5_2_route.odb $(TOP_ECO_RESULTS)/5_2_route_base.odb
 	cp $(TOP_RESULTS_DIR)/5_1_grt.sdc $(TOP_ECO_RESULTS)/
