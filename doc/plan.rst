@@ -205,6 +205,8 @@ The uncertainty is 28 ps for setup and 8 ps for hold on every clock in every mod
 Derates are 5% early and late on cells and nets, and 10% on the SRAMs, which have only a typical timing view.
 
 Budgets at the top ports are 380 ps for the requester ports in and out, 470 ps for the ingest and 4.0 ns for APB, each counted from the mean clock arrival at the registers.
+At the top the partitions are blocks, so that mean is the top's registers' alone; read flat, with the partitions' registers among them, another register gives the reference, which on the R17 layout moved the output ports' required time 16.3 ps earlier and the input ports' hold 23.1 ps later at the slow corner.
+The ECO after routing therefore repairs paths to output ports to 30 ps of setup and paths from input ports to 30 ps of hold at the slow corner, so that both readings pass (run R18).
 The requester and ingest pins are far from the spine centre, so their registers have about 540 ps of the cycle for the wire and the first logic.
 
 The top reads each partition through timing views written from the routed partition, one corner a session, with no driver on any port.
@@ -345,7 +347,7 @@ The approved list is derived at build time from the installed kit by removal onl
 It removes every cell with a fractional drive, every AOI and OAI cell with a three-high stack together with the AO and OA cells built on such a stage, and every SLVT flop, latch and clock gate.
 Physical-only cells (tap, filler, decap, tie) are not logic cells.
 SLVT combinational cells are held to 32% of instances at each level.
-The top is synthesized and placed from LVT and RVT cells only, because synthesis with SLVT filled its crossbars with SLVT beyond that share; only its ECO after routing takes single combinational cells and clock buffers on failing paths to their SLVT twin, or single cells to another drive of the same flavour.
+The top is synthesized and placed from LVT and RVT cells only, because synthesis with SLVT filled its crossbars with SLVT beyond that share; only its ECO after routing takes single combinational cells and clock buffers on failing paths to their SLVT twin, or single cells to another drive of the same flavour, or, after an input port whose hold is under its margin, to a smaller drive or a slower flavour.
 The list feeds the don't-use list of synthesis, clock tree, repair and fill, and an audit counts every instance of each final netlist against it.
 
 Scan

@@ -25,7 +25,7 @@ ris_top,bench_words_per_cycle,3.722
 ris_top,bench_words_per_cycle_no_loading,4.142
 ris_top,bench_words_per_cycle_stripe_order,3.391
 ris_top,bench_words_per_cycle_stripe_order_no_loading,3.698
-ris_top,cell_area_um2,2458.16
+ris_top,cell_area_um2,2457.85
 ris_top,core_area_um2,194542
 ris_top,die_area_um2,194542
 ris_top,excepted_endpoints,1770
@@ -36,4 +36,4 @@ ris_top,period_ns,0.9469
 ris_top,setup_slack_ns,0.008233
 ris_top,synth_cells,10448
 ris_top,timed_endpoints,19135
-ris_top,wire_length_um,720248
+ris_top,wire_length_um,720247

@@ -8,14 +8,15 @@ It is built on ASAP7 as eight hardened partitions (`ris_bank`, four 256x128 SRAM
 
 The design is not signed off.
 The partition `ris_bank` is signed off: its full `signoff run` ends in SIGNOFF PASS (run R06).
-The top `ris_top` has been through scan insertion, clock tree, routing and GDS seven times. Its full `signoff run` on the current flow ends in SIGNOFF OPEN (run R17): every check passes (setup +8.2 ps, hold +1.8 ps), and power and IR drop stay open where the sign-off command stops on the locked SRAM power entry at the top (the `tool:` rows in `signoff/pending`).
+The top `ris_top` has been through scan insertion, clock tree, routing and GDS seven times. Its full `signoff run` on the current flow ends in SIGNOFF OPEN (run R18): every check passes (setup +8.2 ps, hold +1.8 ps), and power and IR drop stay open where the sign-off command stops on the locked SRAM power entry at the top (the `tool:` rows in `signoff/pending`). Every one of the project's own checks passes on the same layout, flat timing across the hierarchy included (R18).
 Runs R14 and R15 ended in SIGNOFF OPEN on the same two rows, but on partition timing views whose check arcs were scalar and without the derates; run R16 found that and changed the views, and the top rebuilt on the new views missed setup at two scan inputs (SIGNOFF FAIL), which the ECO of run R17 closed.
 Run R11 is one `make -j2 signoff` from a clean checkout of commit `4cef9f5`: both levels to GDS, the sign-off command on each and the project's own checks.
 Run R13 rebuilt the top from its floorplan with the flow of commits `e0639e4` to `5b023cd`: legal M9 straps, the spine's logic spread at a placement density of 0.35, clock gates lifted ahead of their chains, the partitions' clocks set again on the global routes, and a Vt-only ECO on the routed database.
 Run R14 took R13's global routes through the detailed router again with more passes (0 markers) and through the ECO of commit `0a209e3`, which may take cells to their SLVT twin and trades the clock buffers above the latest registers; it ran the top's sign-off and the own checks again.
 Run R15 is `make -j2 signoff` from a clean clone of commit `d937f8f`: it rebuilt both levels to GDS with the same results as R14 (the partition byte for byte, the top's router, ECO and sign-off figures the same) and ended in SIGNOFF PASS for the partition and SIGNOFF OPEN for the top, open on power and IR drop only.
 Run R16 writes the partition's timing views with setup and hold tables over the input transition, derates included (commit `d13ba48`), and rebuilt the top on them from synthesis in the working build.
-Run R17 took R16's routed top through the ECO stage again, which now also sizes cells on paths that its Vt swaps leave under the margin and routes their nets again, and weighs the partitions' clock trades by the span of all register arrivals; its sign-off and own checks are the current figures of the top.
+Run R17 took R16's routed top through the ECO stage again, which now also sizes cells on paths that its Vt swaps leave under the margin and routes their nets again, and weighs the partitions' clock trades by the span of all register arrivals.
+Run R18 took it through the ECO stage once more, which now repairs paths to output ports to 30 ps of setup and paths from input ports to 30 ps of hold at the slow corner, because flat timing counts the port budgets from another reference register than the top alone does; its sign-off and own checks are the current figures of the top.
 The RTL is frozen at commit `fadb6d4` (see the plan, RTL freeze).
 
 ## Targets and results
@@ -23,29 +24,30 @@ The RTL is frozen at commit `fadb6d4` (see the plan, RTL freeze).
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | core clock, slow corner, partition | 946.9 ps | setup slack +25.6 ps after extraction, hold +12.6 ps at FF | R06 |
-| core clock, slow corner, top | 946.9 ps | setup slack +8.2 ps after extraction; hold +1.8 ps at FF | R17 |
-| clock skew across the hierarchy | at most 100 ps | 93.7 ps at SS, 89.9 ps at FF (flat timing of both final netlists); late arrivals 681.6 to 775.3 ps at SS | R17 |
-| port skew | ASAP7 5% of the period | partition 29.7 ps; top passes | R06, R17 |
-| clock-pin slew at TT | at most 60 ps | partition 47.1 ps; top passes | R06, R17 |
-| static IR drop, partition | at most 1.0% | 0.29% fed over its whole straps (sign-off); 0.39% fed only at the top's landing vias, worst of eight positions (own check) | R06, R17 |
-| static IR drop, top | at most 2.0% | 1.59% (own check, on M9 straps of 1.6 um fed at 16 um bumps; the sign-off command does not measure it, see `signoff/pending`) | R17 |
-| scan chains | at most 250 flops | partition 24 chains of 223 and 224; top 8 chains of 34 to 247, all flushed by the shift simulation | R17 |
+| core clock, slow corner, top | 946.9 ps | setup slack +8.2 ps after extraction; hold +1.8 ps at FF | R18 |
+| flat timing of both final netlists, every mode and corner | no violation | setup +5.6 ps and hold +9.2 ps at SS (func); hold +0.1 ps at FF | R18 |
+| clock skew across the hierarchy | at most 100 ps | 93.7 ps at SS, 89.9 ps at FF (flat timing of both final netlists); late arrivals 681.6 to 775.3 ps at SS | R18 |
+| port skew | ASAP7 5% of the period | partition 29.7 ps; top passes | R06, R18 |
+| clock-pin slew at TT | at most 60 ps | partition 47.1 ps; top passes | R06, R18 |
+| static IR drop, partition | at most 1.0% | 0.29% fed over its whole straps (sign-off); 0.39% fed only at the top's landing vias, worst of eight positions (own check) | R06, R18 |
+| static IR drop, top | at most 2.0% | 1.59% (own check, on M9 straps of 1.6 um fed at 16 um bumps; the sign-off command does not measure it, see `signoff/pending`) | R18 |
+| scan chains | at most 250 flops | partition 24 chains of 223 and 224; top 8 chains of 34 to 247, all flushed by the shift simulation | R18 |
 | DRC and LVS | no class beyond a stock block's | partition pass; top DRC passes in the deck's 398 sampled windows of 1,988, LVS passes | R06, R16 |
-| routing | no router marker | partition 0; top 0 | R06, R17 |
+| routing | no router marker | partition 0; top 0 | R06, R18 |
 | sustained throughput, row order | at least 3.5 words per cycle | 3.722 (bench), 3.852 (cycle model, 20 seeds) | R03, R04 |
 | throughput, stripe order (known limit) | none | 3.391 (bench), 3.344 (cycle model) | R03, R04 |
 | read latency without contention | at most 8 cycles | 5 cycles (bench checks every uncontended read) | R03 |
-| cells | about 225,000 placed in all | partition 35,191 placed; top 19,376 logic cells (10,448 synthesized, 729 hold buffers); 300,904 with eight partitions | R06, R17 |
+| cells | about 225,000 placed in all | partition 35,191 placed; top 19,376 logic cells (10,448 synthesized, 729 hold buffers); 300,904 with eight partitions | R06, R18 |
 | partition utilization | 52% starting | 52.03% at the floorplan, 58.8% final | R01, R06 |
-| flops behind clock gates | at least 95% | 99.37% partition, 97.84% top (final netlists) | R17 |
-| idle power over full load | at most 15% | 9.75% partition, 14.25% top (final netlists and parasitics) | R17 |
-| SLVT share | at most 32% per level | 19.2% partition, 1.8% top (final netlists; the top's SLVT cells come from its ECO alone) | R17 |
-| off-list cells | 0 | 0 in both final netlists | R17 |
+| flops behind clock gates | at least 95% | 99.37% partition, 97.84% top (final netlists) | R18 |
+| idle power over full load | at most 15% | 9.75% partition, 14.25% top (final netlists and parasitics) | R18 |
+| SLVT share | at most 32% per level | 19.2% partition, 1.9% top (final netlists; the top's SLVT cells come from its ECO alone) | R18 |
+| off-list cells | 0 | 0 in both final netlists | R18 |
 | mutants caught | 26 of 30 and 14 of 20 | top 28 of 30 and 19 of 20 | R03, R09 |
 
 Figures marked as placed or synthesized are estimates before extraction, and every SRAM figure rests on the kit's typical-only fakeram view.
 The runs table is in [runs/runs.rst](runs/runs.rst), with the commit behind each run, and the list of open items in `signoff/pending`.
-The partition's sign-off figures (R06) come from the database built at commit `501da2c` and the run recorded at `f46f7f9`; the same netlist and DEF came out again in run R11. Run R11 is `make -j2 signoff` from a clean clone of commit `4cef9f5`. Run R14 took R13's top, built in the working build with the flow of `e0639e4` through global routing, through detailed routing and the ECO stage of `0a209e3`, on R11's partition. Run R15 made the same figures with `make -j2 signoff` from a clean clone of `d937f8f`. Run R16 rebuilt the top from synthesis with the flow of `d13ba48` and `3a4f837` in the working build, on R11's partition and its views written anew. Run R17 took R16's routed database through the ECO stage of `342d65e`, in the working build; `make signoff` from a clean checkout has not been run with the R16 and R17 flows.
+The partition's sign-off figures (R06) come from the database built at commit `501da2c` and the run recorded at `f46f7f9`; the same netlist and DEF came out again in run R11. Run R11 is `make -j2 signoff` from a clean clone of commit `4cef9f5`. Run R14 took R13's top, built in the working build with the flow of `e0639e4` through global routing, through detailed routing and the ECO stage of `0a209e3`, on R11's partition. Run R15 made the same figures with `make -j2 signoff` from a clean clone of `d937f8f`. Run R16 rebuilt the top from synthesis with the flow of `d13ba48` and `3a4f837` in the working build, on R11's partition and its views written anew. Run R17 took R16's routed database through the ECO stage of `342d65e`, and run R18 through that of `17ea826`, both in the working build; `make signoff` from a clean checkout has not been run to its end with the R16 to R18 flows.
 
 ## What is closed and what is open
 
@@ -56,16 +58,15 @@ Closed:
 - the self-checking testbench, its eleven runs passing in about a second, coverage and mutants;
 - the cell list and its audit, the constraints of every mode, and both levels to GDS and through sign-off from a clean checkout with `make -j2 signoff` (R11, and R15 with the R14 flow);
 - the partition's timing views as the top reads them: setup and hold tables over the input transition with the derates in them, where `write_timing_model` gave one scalar without derates (R16);
-- at the top, setup (+8.2 ps) and hold (+1.8 ps) in every mode and corner at sign-off, its routing (no router marker), LVS, DRC in the deck's sampled windows, electrical limits, clock-pin slew, port skew and gate-level runs (R17);
-- skew across the hierarchy: 93.7 ps at SS and 89.9 ps at FF in flat timing of both final netlists (R17);
-- the top's idle power (14.25% of full load) and its static drop on the legal grid (1.59%), in the project's own checks (R17).
+- at the top, setup (+8.2 ps) and hold (+1.8 ps) in every mode and corner at sign-off, its routing (no router marker), LVS, DRC in the deck's sampled windows, electrical limits, clock-pin slew, port skew and gate-level runs (R18);
+- flat timing of both final netlists in every mode at SS and FF: setup +5.6 ps and hold +9.2 ps at SS, hold +0.1 ps at FF, and skew across the hierarchy 93.7 ps at SS and 89.9 ps at FF (R18);
+- the top's idle power (14.25% of full load) and its static drop on the legal grid (1.59%), in the project's own checks (R18).
 
-Open (details and figures in `signoff/pending` and runs R17, R16 and R14):
-- the top's power and IR drop in the sign-off command, which stops on the locked SRAM power entry at the top (a `tool:` row in `signoff/pending`, tried again with signoff 1.6d in R17). The project's own checks stand in: the power-ratio script for the power, and the drop checks `top-ir` and `partition-ir` (PSM) for the drop;
-- flat timing across the hierarchy at SS (R17): setup -3.2 ps at 1 endpoint, partition 5's scan chain timed in functional mode out to `scan_out[132]`, and hold -13.9 ps at `scan_in[194]` into a top register's scan input, whose budget in the flat run follows a mean clock arrival over the partitions' registers too; shift mode misses hold at the same port by 9.2 ps;
-- `make signoff` from a clean checkout with the flow of R16 and R17 (R15 is the last such run, with the R14 flow).
+Open (details and figures in `signoff/pending` and runs R18, R16 and R14):
+- the top's power and IR drop in the sign-off command, which stops on the locked SRAM power entry at the top (a `tool:` row in `signoff/pending`, tried again with signoff 1.6d in R18). The project's own checks stand in: the power-ratio script for the power, and the drop checks `top-ir` and `partition-ir` (PSM) for the drop;
+- `make signoff` from a clean checkout with the flow of R16 to R18 (R15 is the last such run to its end, with the R14 flow).
 
-Weaknesses of the project's own checks: the top's drop check raises PSM's node pitch on M7 to M9 so that each via array becomes one node, because PSM left the straps open at their arrays; the partitions' current is spread evenly over their landing vias; the figures depend on the mesh pitch, as run R10 records. The partition's timing views take its clock as ideal at its pin, where the top delivers it at about 27 ps, and read the worst path into partition 3 about 4 ps worse than flat timing (R16). The ECO's marker check compares the router's markers after the ECO with those of the same router pass on the unchanged routed database; about 460 markers, spacing of the clock nets' double-spacing rule against the rails and pins, appear in both, and the check does not judge them; sign-off's DRC reads the layout only in its sampled windows (R17).
+Weaknesses of the project's own checks: the top's drop check raises PSM's node pitch on M7 to M9 so that each via array becomes one node, because PSM left the straps open at their arrays; the partitions' current is spread evenly over their landing vias; the figures depend on the mesh pitch, as run R10 records. The partition's timing views take its clock as ideal at its pin, where the top delivers it at about 27 ps, and read the worst path into partition 3 about 4 ps worse than flat timing (R16). The ECO's marker check compares the router's markers after the ECO with those of the same router pass on the unchanged routed database; about 460 markers, spacing of the clock nets' double-spacing rule against the rails and pins, appear in both, and the check does not judge them; sign-off's DRC reads the layout only in its sampled windows (R17). Flat hold at FF stands at +0.1 ps, on a top register into partition 3, which sign-off reads through the partition's view with more slack; the ECO's port margins rest on the offsets between the top's and the flat reference register that R17 measured (16.3 ps for output setup, 23.1 ps for input hold at SS), not on the flat reference itself, and `scan_out[124]` stays under the 30 ps port margin at +19.3 ps in sign-off and +5.6 ps flat (R18).
 
 ## Using the repository
 
