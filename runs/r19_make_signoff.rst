@@ -1,0 +1,45 @@
+R19: make signoff from a clean checkout with the R17 flow
+=========================================================
+
+``make -j2 signoff SIGNOFF_FULL_CORES=4`` ran from a clean clone of commit ``a1e36ac`` (the flow of R16 and the
+ECO stage of R17), with a copy of the reference documents beside it, from 23:07, beside the working build's R18 runs.
+It rebuilds both levels to GDS, runs the sign-off command on each and then the project's own checks.
+``SIGNOFF_FULL_CORES`` sets only the sign-off command's threads; every flow step ran at its committed thread count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time
+     - result
+   * - partition, synthesis to GDS and views
+     - 38 min (GDS at 23:45, views at 23:47)
+     - final netlist and DEF byte for byte those of the working build (R06, R11, R15); the LEF and the three
+       Liberty views byte for byte those that R16 to R18 read
+   * - partition, ``signoff run``
+     - beside the top's synthesis and placement (status at 00:04)
+     - SIGNOFF PASS, 28 checks passed
+   * - top, synthesis to global routing
+     - 41 min (5_1_grt at 00:28)
+     - as R16
+   * - top, detailed routing
+     - 77 min (4,644 s, 5_2_route at 01:46)
+     - routed database byte for byte R16's (the database that R17 and R18 start from)
+   * - top, ECO and finish
+     - 41 min (GDS at 02:27), then the marker check (02:59), the scan simulation, floorplan check and audit
+     - the ECO's plan as in R17 line for line (setup -107.8, -15.1, -6.2, +7.1 ps; hold +1.8 ps; 3 cells sized;
+       425 swaps); markers 461 after the ECO and 461 on the plain reload, 6 nets routed again, 0 failures; all 8
+       chains shift and the broken-chain case fails; 353 SLVT cells of 19,376 (1.8%), none off the list
+   * - top, ``signoff run``
+     - from 03:00, with four threads
+     - every check but DRC had ended when this record was written (04:20): 26 passed, among them slack (45 of 45),
+       clocks, electrical, routing, LVS, gatesim and mutants; power and IR drop open on the ``tool:`` rows with the
+       same message as R17 and R18; DRC still running
+   * - own checks
+     - after the top's sign-off
+     - not awaited: they follow the top's sign-off, which had not ended when this record was written
+
+The run reproduces R17 from committed files, as far as it had come when this record was written: the top's DRC
+(1 h in R18) and the own checks had not ended, and their figures here are R17's and R18's, on the same partition
+and, for R17, the same top database. R18's ECO stage (commit ``17ea826``) starts from the same routed
+database and was run in the working build; its clean rebuild is this run followed by that stage.
