@@ -203,11 +203,11 @@ Commits behind each run: R01 the partition flow of ``fe75408``, on the partition
      - ``r18_port_margins.rst``
    * - R19
      - both
-     - ``make -j2 signoff`` from a clean checkout with the R17 flow: both levels to GDS, sign-off (partition SIGNOFF PASS; top: every check but DRC ended, power and IR drop open on the tool rows, DRC not ended when recorded)
-     - +7.1 in the top's ECO plan, as R17
+     - ``make -j2 signoff`` from a clean checkout with the R17 flow: both levels to GDS, sign-off (partition SIGNOFF PASS; top SIGNOFF OPEN: power and IR drop only), as R17
+     - +8.2 (top, sign-off), as R17
      - 0
-     - +1.8 in the top's ECO plan, as R17
+     - +1.8 (top, sign-off), as R17
      - 0 router markers added by the ECO (461 on its pass and on a plain reload alike)
-     - not ended when recorded
+     - 0 (sampled windows at the top)
      - 2,458 (top)
      - ``r19_make_signoff.rst``

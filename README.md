@@ -13,7 +13,7 @@ Runs R14 and R15 ended in SIGNOFF OPEN on the same two rows, but on partition ti
 Run R11 is one `make -j2 signoff` from a clean checkout of commit `4cef9f5`: both levels to GDS, the sign-off command on each and the project's own checks.
 Run R13 rebuilt the top from its floorplan with the flow of commits `e0639e4` to `5b023cd`: legal M9 straps, the spine's logic spread at a placement density of 0.35, clock gates lifted ahead of their chains, the partitions' clocks set again on the global routes, and a Vt-only ECO on the routed database.
 Run R14 took R13's global routes through the detailed router again with more passes (0 markers) and through the ECO of commit `0a209e3`, which may take cells to their SLVT twin and trades the clock buffers above the latest registers; it ran the top's sign-off and the own checks again.
-Run R19 is `make -j2 signoff` from a clean clone of commit `a1e36ac`, the flow of R17: the partition's netlist, DEF and views and the top's routed database came out byte for byte as in the working build, the ECO's plan as in R17 line for line, and the partition ended in SIGNOFF PASS.
+Run R19 is `make -j2 signoff` from a clean clone of commit `a1e36ac`, the flow of R17: the partition's netlist, DEF and views and the top's routed database came out byte for byte as in the working build, the ECO's plan as in R17 line for line; the partition ended in SIGNOFF PASS and the top in SIGNOFF OPEN on the power and IR rows with R17's figures, and flat timing repeated R17's misses, which R18 removed.
 Run R15 is `make -j2 signoff` from a clean clone of commit `d937f8f`: it rebuilt both levels to GDS with the same results as R14 (the partition byte for byte, the top's router, ECO and sign-off figures the same) and ended in SIGNOFF PASS for the partition and SIGNOFF OPEN for the top, open on power and IR drop only.
 Run R16 writes the partition's timing views with setup and hold tables over the input transition, derates included (commit `d13ba48`), and rebuilt the top on them from synthesis in the working build.
 Run R17 took R16's routed top through the ECO stage again, which now also sizes cells on paths that its Vt swaps leave under the margin and routes their nets again, and weighs the partitions' clock trades by the span of all register arrivals.
