@@ -36,10 +36,12 @@ It rebuilds both levels to GDS, runs the sign-off command on each and then the p
        R17: setup +8.2 ps, hold +1.8 ps, cell area 2,458.16 um2, wire 720,248 um); power and IR drop open on the
        ``tool:`` rows with the same message as R17 and R18
    * - own checks
-     - from 04:26
+     - 04:26 to 04:46
      - flat timing with the same six rows as R17 (setup -3.2 ps and hold -13.9 ps at SS, -9.2 ps in shift mode;
-       skew 93.7 ps at SS and 89.9 ps at FF), the misses that R18's ECO stage removes; the remaining own checks were
-       still running when this record was written and were not awaited
+       skew 93.7 ps at SS and 89.9 ps at FF), the misses that R18's ECO stage removes; both reset simulations pass;
+       idle over full 14.25% (top) and 9.75% (partition); gating 97.84% and 99.37%; the top's drop 1.585% VDD and
+       1.592% VSS, the partition's 0.361% and 0.394%; the bad-input cases fail as they should. ``make`` ended with
+       status 2, on the flat timing and on the top's SIGNOFF OPEN
 
 The run reproduces R17 from committed files: every figure above came out as in R17, on the same partition and
 the same top database. R18's ECO stage (commit ``17ea826``) starts from the routed database that this run rebuilt
