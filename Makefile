@@ -15,11 +15,15 @@ BANK_RESULTS_FINAL = build/ris_bank/results/asap7/ris_bank/base
 BANK_PLACED = $(BANK_RESULTS_FINAL)/3_place.odb
 
 # TESTS RUN BY CI
-CI_TESTS = model audit unit-bank unit-top function-bank function-top bank-place bank-checks early-bank early-top
+# Three lanes side by side, each run in order. The cell list is built first, since two lanes read it.
+CI_LANE_SOURCES = model audit unit-bank unit-top early-top
+CI_LANE_SIGNOFF = function-bank function-top
+CI_LANE_PLACE = bank-place bank-checks early-bank
+CI_TESTS = $(CI_LANE_SOURCES) $(CI_LANE_SIGNOFF) $(CI_LANE_PLACE)
 
 .PHONY: test $(CI_TESTS) bench kit
-test:
-	scripts/run_tests.sh $(CI_TESTS)
+test: kit
+	scripts/run_tests.sh "$(CI_LANE_SOURCES)" "$(CI_LANE_SIGNOFF)" "$(CI_LANE_PLACE)"
 
 # REFERENCE MODEL
 model:
