@@ -94,6 +94,7 @@ own-checks own-checks-cases:
 # A failing sign-off run or check does not stop the later ones. The target fails at the end if any did.
 SIGNOFF_FULL_CORES ?= 8
 SIGNOFF_STATUS = build/signoff_status
+SIGNOFF_LOGS = build/signoff_logs
 TOP_RESULTS_FINAL = build/ris_top/results/asap7/ris_top/eco
 
 .PHONY: signoff bank-build top-build signoff-bank signoff-top signoff-checks
@@ -110,12 +111,18 @@ top-build: bank-build
 	$(TOP_MAKE) top-routed-image top-scan-sim top-scan-sim-case top-final-check TOP_VARIANT=eco TOP_CORES=8
 	$(KIT_MAKE) audit NETLIST=$(TOP_RESULTS_FINAL)/6_final.v BLOCKS=ris_bank
 
+# The command ends with status 0 on SIGNOFF OPEN as well, so the verdict line is kept too.
 signoff-bank: bank-build
-	mkdir -p $(SIGNOFF_STATUS)
-	$(SIGNOFF) run signoff/ris_bank.toml -j $(SIGNOFF_FULL_CORES); echo "signoff ris_bank $$?" > $(SIGNOFF_STATUS)/ris_bank
+	mkdir -p $(SIGNOFF_STATUS) $(SIGNOFF_LOGS)
+	$(SIGNOFF) run signoff/ris_bank.toml -j $(SIGNOFF_FULL_CORES) > $(SIGNOFF_LOGS)/ris_bank.log 2>&1; \
+	  echo "signoff ris_bank $$?" > $(SIGNOFF_STATUS)/ris_bank; cat $(SIGNOFF_LOGS)/ris_bank.log
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/ris_bank.log; echo "verdict ris_bank $$?" > $(SIGNOFF_STATUS)/ris_bank_verdict
 
 signoff-top: top-build signoff-bank
-	$(SIGNOFF) run signoff/ris_top.toml -j $(SIGNOFF_FULL_CORES); echo "signoff ris_top $$?" > $(SIGNOFF_STATUS)/ris_top
+	mkdir -p $(SIGNOFF_STATUS) $(SIGNOFF_LOGS)
+	$(SIGNOFF) run signoff/ris_top.toml -j $(SIGNOFF_FULL_CORES) > $(SIGNOFF_LOGS)/ris_top.log 2>&1; \
+	  echo "signoff ris_top $$?" > $(SIGNOFF_STATUS)/ris_top; cat $(SIGNOFF_LOGS)/ris_top.log
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/ris_top.log; echo "verdict ris_top $$?" > $(SIGNOFF_STATUS)/ris_top_verdict
 
 signoff-checks: signoff-top
 	$(CHECKS_MAKE) -k own-checks; echo "own checks $$?" > $(SIGNOFF_STATUS)/own_checks

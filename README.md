@@ -7,17 +7,10 @@ It is built on ASAP7 as eight hardened partitions (`ris_bank`, four 256x128 SRAM
 ![ris_top, routed](runs/ris_top_routed.png)
 
 The design is not signed off.
-The partition `ris_bank` is signed off: its full `signoff run` ends in SIGNOFF PASS (run R06).
-The top `ris_top` has been through scan insertion, clock tree, routing and GDS seven times. Its full `signoff run` on the current flow ends in SIGNOFF OPEN (run R18): every check passes (setup +8.2 ps, hold +1.8 ps), and power and IR drop stay open where the sign-off command stops on the locked SRAM power entry at the top (the `tool:` rows in `signoff/pending`). Every one of the project's own checks passes on the same layout, flat timing across the hierarchy included (R18).
-Runs R14 and R15 ended in SIGNOFF OPEN on the same two rows, but on partition timing views whose check arcs were scalar and without the derates; run R16 found that and changed the views, and the top rebuilt on the new views missed setup at two scan inputs (SIGNOFF FAIL), which the ECO of run R17 closed.
-Run R11 is one `make -j2 signoff` from a clean checkout of commit `4cef9f5`: both levels to GDS, the sign-off command on each and the project's own checks.
-Run R13 rebuilt the top from its floorplan with the flow of commits `e0639e4` to `5b023cd`: legal M9 straps, the spine's logic spread at a placement density of 0.35, clock gates lifted ahead of their chains, the partitions' clocks set again on the global routes, and a Vt-only ECO on the routed database.
-Run R14 took R13's global routes through the detailed router again with more passes (0 markers) and through the ECO of commit `0a209e3`, which may take cells to their SLVT twin and trades the clock buffers above the latest registers; it ran the top's sign-off and the own checks again.
-Run R19 is `make -j2 signoff` from a clean clone of commit `a1e36ac`, the flow of R17: the partition's netlist, DEF and views and the top's routed database came out byte for byte as in the working build, the ECO's plan as in R17 line for line; the partition ended in SIGNOFF PASS and the top in SIGNOFF OPEN on the power and IR rows with R17's figures, and flat timing repeated R17's misses, which R18 removed.
-Run R15 is `make -j2 signoff` from a clean clone of commit `d937f8f`: it rebuilt both levels to GDS with the same results as R14 (the partition byte for byte, the top's router, ECO and sign-off figures the same) and ended in SIGNOFF PASS for the partition and SIGNOFF OPEN for the top, open on power and IR drop only.
-Run R16 writes the partition's timing views with setup and hold tables over the input transition, derates included (commit `d13ba48`), and rebuilt the top on them from synthesis in the working build.
-Run R17 took R16's routed top through the ECO stage again, which now also sizes cells on paths that its Vt swaps leave under the margin and routes their nets again, and weighs the partitions' clock trades by the span of all register arrivals.
-Run R18 took it through the ECO stage once more, which now repairs paths to output ports to 30 ps of setup and paths from input ports to 30 ps of hold at the slow corner, because flat timing counts the port budgets from another reference register than the top alone does; its sign-off and own checks are the current figures of the top.
+The partition `ris_bank` is signed off: its full `signoff run` ends in SIGNOFF PASS (run R06, repeated by the clean rebuilds R11, R15, R19 and R20).
+The top `ris_top` passes every check of its full `signoff run` (setup +8.2 ps, hold +1.8 ps), and ends in SIGNOFF OPEN on power and IR drop, where the sign-off command stops on the locked SRAM power entry at the top (the `tool:` rows in `signoff/pending`). Every one of the project's own checks passes on the same layout, flat timing across the hierarchy included.
+These figures come from run R18, and run R20 made them again with `make -j2 signoff` from a clean clone of commit `f9ea39a`: both levels to GDS, the sign-off command on each and the own checks, with the final netlists and DEFs byte for byte R18's.
+The runs, with the commit and the change behind each, are listed in [runs/runs.rst](runs/runs.rst).
 The RTL is frozen at commit `fadb6d4` (see the plan, RTL freeze).
 
 ## Targets and results
@@ -47,8 +40,7 @@ The RTL is frozen at commit `fadb6d4` (see the plan, RTL freeze).
 | mutants caught | 26 of 30 and 14 of 20 | top 28 of 30 and 19 of 20 | R03, R09 |
 
 Figures marked as placed or synthesized are estimates before extraction, and every SRAM figure rests on the kit's typical-only fakeram view.
-The runs table is in [runs/runs.rst](runs/runs.rst), with the commit behind each run, and the list of open items in `signoff/pending`.
-The partition's sign-off figures (R06) come from the database built at commit `501da2c` and the run recorded at `f46f7f9`; the same netlist and DEF came out again in run R11. Run R11 is `make -j2 signoff` from a clean clone of commit `4cef9f5`. Run R14 took R13's top, built in the working build with the flow of `e0639e4` through global routing, through detailed routing and the ECO stage of `0a209e3`, on R11's partition. Run R15 made the same figures with `make -j2 signoff` from a clean clone of `d937f8f`. Run R16 rebuilt the top from synthesis with the flow of `d13ba48` and `3a4f837` in the working build, on R11's partition and its views written anew. Run R17 took R16's routed database through the ECO stage of `342d65e`, and run R18 through that of `17ea826`, both in the working build. Run R19 rebuilt R17 with `make -j2 signoff` from a clean clone of `a1e36ac`; R18's ECO stage has run on that same routed database in the working build only.
+The list of open items is in `signoff/pending`.
 
 ## What is closed and what is open
 
@@ -57,15 +49,14 @@ Closed:
 - the specification, the design review and the reference model;
 - the RTL of both levels at full size, with `FILTER_WIDTH` 8, frozen at `fadb6d4`;
 - the self-checking testbench, its eleven runs passing in about a second, coverage and mutants;
-- the cell list and its audit, the constraints of every mode, and both levels to GDS and through sign-off from a clean checkout with `make -j2 signoff` (R11, R15 with the R14 flow, and R19 with the R17 flow);
+- the cell list and its audit, the constraints of every mode, and both levels to GDS and through sign-off from a clean checkout with `make -j2 signoff` (R20 with the current flow; R11, R15 and R19 with earlier ones);
 - the partition's timing views as the top reads them: setup and hold tables over the input transition with the derates in them, where `write_timing_model` gave one scalar without derates (R16);
-- at the top, setup (+8.2 ps) and hold (+1.8 ps) in every mode and corner at sign-off, its routing (no router marker), LVS, DRC in the deck's sampled windows, electrical limits, clock-pin slew, port skew and gate-level runs (R18);
-- flat timing of both final netlists in every mode at SS and FF: setup +5.6 ps and hold +9.2 ps at SS, hold +0.1 ps at FF, and skew across the hierarchy 93.7 ps at SS and 89.9 ps at FF (R18);
-- the top's idle power (14.25% of full load) and its static drop on the legal grid (1.59%), in the project's own checks (R18).
+- at the top, setup (+8.2 ps) and hold (+1.8 ps) in every mode and corner at sign-off, its routing (no router marker), LVS, DRC in the deck's sampled windows, electrical limits, clock-pin slew, port skew and gate-level runs (R18, R20);
+- flat timing of both final netlists in every mode at SS and FF: setup +5.6 ps and hold +9.2 ps at SS, hold +0.1 ps at FF, and skew across the hierarchy 93.7 ps at SS and 89.9 ps at FF (R18, R20);
+- the top's idle power (14.25% of full load) and its static drop on the legal grid (1.59%), in the project's own checks (R18, R20).
 
-Open (details and figures in `signoff/pending` and runs R18, R16 and R14):
-- the top's power and IR drop in the sign-off command, which stops on the locked SRAM power entry at the top (a `tool:` row in `signoff/pending`, tried again with signoff 1.6d in R18). The project's own checks stand in: the power-ratio script for the power, and the drop checks `top-ir` and `partition-ir` (PSM) for the drop;
-- `make signoff` from a clean checkout with R18's ECO stage: run R19 rebuilt the R17 flow from a clean clone, up to the routed database from which R18 starts, and R18's stage ran on it in the working build only.
+Open (details and figures in `signoff/pending` and runs R20, R18 and R16):
+- the top's power and IR drop in the sign-off command, which stops on the locked SRAM power entry at the top (a `tool:` row in `signoff/pending`, tried again with signoff 1.6d in R18 and R20). The project's own checks stand in: the power-ratio script for the power, and the drop checks `top-ir` and `partition-ir` (PSM) for the drop.
 
 Weaknesses of the project's own checks: the top's drop check raises PSM's node pitch on M7 to M9 so that each via array becomes one node, because PSM left the straps open at their arrays; the partitions' current is spread evenly over their landing vias; the figures depend on the mesh pitch, as run R10 records. The partition's timing views take its clock as ideal at its pin, where the top delivers it at about 27 ps, and read the worst path into partition 3 about 4 ps worse than flat timing (R16). The ECO's marker check compares the router's markers after the ECO with those of the same router pass on the unchanged routed database; about 460 markers, spacing of the clock nets' double-spacing rule against the rails and pins, appear in both, and the check does not judge them; sign-off's DRC reads the layout only in its sampled windows (R17). Flat hold at FF stands at +0.1 ps, on a top register into partition 3, which sign-off reads through the partition's view with more slack; the ECO's port margins rest on the offsets between the top's and the flat reference register that R17 measured (16.3 ps for output setup, 23.1 ps for input hold at SS), not on the flat reference itself, and `scan_out[124]` stays under the 30 ps port margin at +19.3 ps in sign-off and +5.6 ps flat (R18).
 
@@ -75,11 +66,11 @@ The project needs these installed tools: `signoff` (the project's sign-off comma
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI tests: model, cell-list audit, unit benches, sign-off of the sources (lock, design, bench, coverage, mutants) at both levels, the partition through placement with its checks, and `signoff run --early` on both levels |
+| `make test` | the CI tests, in three lanes side by side: model, cell-list audit, unit benches, sign-off of the sources (lock, design, bench, coverage, mutants) at both levels, the partition through placement with its checks, and `signoff run --early` on both levels |
 | `make bench` | the top-level testbench outside sign-off, with a table of runs |
 | `make -f flow/flow.mk bank-place` | the partition through placement |
 | `make -f flow/ris_top/top.mk top-place` | the top through placement, on the partition's views |
-| `make -j2 signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks (the top's flow runs beside the partition's sign-off; plain `make signoff` runs them one after the other) |
+| `make -j2 signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks, failing unless each level ends in SIGNOFF PASS and every check passes (the top's flow runs beside the partition's sign-off; plain `make signoff` runs them one after the other) |
 | `make own-checks` | flat timing and skew across the hierarchy, the four-state reset simulation, gating share, the idle-to-full power ratio and the static drop of the top and of the partition fed at the top's landing vias |
 
 Only a `signoff run` that ends in SIGNOFF PASS signs a level off.
