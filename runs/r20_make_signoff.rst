@@ -44,6 +44,29 @@ and every flow step at its committed thread count.
        simulations pass; idle over full 14.25% (top) and 9.75% (partition); gating 97.84% and 99.37%; the top's drop
        1.585% VDD and 1.592% VSS, the partition's 0.361% and 0.394%; the bad-input cases fail as they should
 
+Lines from the run's log:
+
+.. code-block:: text
+
+   Scan shift: all 24 chains shift 288 cycles with their length and inversion
+   SLVT combinational 6766 of 35191 = 19.2% (limit 32%)
+   SIGNOFF PASS ris_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   461 markers after the ECO, 461 on the plain reload, 10 nets routed again, 0 failures
+   Scan shift: all 8 chains shift 311 cycles with their length and inversion
+   SLVT combinational 375 of 19376 = 1.9% (limit 32%)
+   OPEN  power        0 of 1 items passed, 346 s
+   OPEN  ir           0 of 1 items passed, 346 s
+   PASS  drc          3 of 3 items passed, 2541 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF OPEN ris_top (not signed off): 28 passed; open: power, ir; not applicable: frozen, antenna, rebuilt, faults
+   func     SS   spef              5.6      0 partition-top               9.2      0 top-top                   93.7
+   func     FF   spef            184.5      0 top-top                     0.1      0 top-partition             89.9
+   ris_top    spef              2.243       15.735   14.25%
+   VDD     144   138685     243.071           11.095   1.585%   2.00%  u_bank0_landing_VDD_294 (11.38, 274.67)
+
+The layout pictures in ``runs/`` stand for this run, since its GDS at both levels differs from R18's only in
+date records.
+
 The run reproduces R18 from committed files, so the current figures of the top rest on a clean rebuild.
 The power and IR rows of the top's sign-off stop on the same ``power.macro_mw`` entry as before. A separate
 ``signoff run --only power,ir`` on R18's working build with signoff 1.6d, before this run, gave the same message.
