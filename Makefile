@@ -127,3 +127,30 @@ signoff-top: top-build signoff-bank
 signoff-checks: signoff-top
 	$(CHECKS_MAKE) -k own-checks; echo "own checks $$?" > $(SIGNOFF_STATUS)/own_checks
 	$(CHECKS_MAKE) -k own-checks-cases; echo "own check cases $$?" > $(SIGNOFF_STATUS)/own_check_cases
+
+# HAND-OFF
+# Each level's GDS, netlist, extraction (the kit's one RC corner), LEF and Liberty views, SDCs by mode,
+# scan chain order, cell-list audit and idle-to-full power figures, with a list of checksums.
+# The power figures are those of the last own checks, so this target follows make signoff.
+HANDOFF = build/handoff
+
+define handoff_level
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $(addprefix $(3)/$(1),.lef _slow.lib _typical.lib _fast.lib) $(HANDOFF)/$(1)/
+	cp $(addprefix constraints/$(1)_,func.sdc shift.sdc capture.sdc) $(HANDOFF)/$(1)/
+	cp $(5)/scan_chains.rpt $(HANDOFF)/$(1)/$(1)_scan_chains.rpt
+	$(KIT_MAKE) -s audit NETLIST=$(2)/6_final.v $(4) > $(HANDOFF)/$(1)/$(1)_audit.txt
+	grep -A2 '^level ' build/checks/power/$(1)_power.log > $(HANDOFF)/$(1)/$(1)_power.txt
+endef
+
+.PHONY: handoff
+handoff: top-build
+	$(TOP_MAKE) top-views TOP_CORES=4
+	rm -rf $(HANDOFF)
+	$(call handoff_level,ris_bank,$(BANK_RESULTS_FINAL),build/ris_bank/views,,build/ris_bank/reports/asap7/ris_bank/base)
+	$(call handoff_level,ris_top,$(TOP_RESULTS_FINAL),build/ris_top/views,BLOCKS=ris_bank,build/ris_top/reports/asap7/ris_top/eco)
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	cat $(HANDOFF)/*/*_power.txt

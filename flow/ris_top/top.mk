@@ -162,3 +162,26 @@ top-scan-sim-case: $(TOP_SIM_NETLIST)
 top-final-check:
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/scripts/check_top_floorplan.py RUN_LOG_NAME_STEM=6_9_check_floorplan \
 	  CHECK_ODB=6_final.odb
+
+# VIEWS FOR CHIP INTEGRATION
+# Written from the ECO's final database and the flow's extraction, one corner a session.
+TOP_VIEWS = $(TOP_WORK)/views
+TOP_VIEW_INPUTS = $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef \
+  $(TOP_PROJECT)/constraints/ris_top_func.sdc $(TOP_FLOW_DIR)/views.tcl
+TOP_VIEW_RUN = $(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/views.tcl VIEW_DIR=$(TOP_VIEWS) \
+  VIEW_SDC=$(TOP_PROJECT)/constraints/ris_top_func.sdc
+# The flow defines no typical corner, so its Liberty list is given here.
+TOP_TYPICAL_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)) \
+  $(TOP_PROJECT)/build/ris_bank/views/ris_bank_typical.lib
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)/ris_top.lef $(addprefix $(TOP_VIEWS)/ris_top_,$(addsuffix .lib,slow fast typical))
+
+$(TOP_VIEWS)/ris_top.lef $(TOP_VIEWS)/ris_top_slow.lib &: $(TOP_VIEW_INPUTS)
+	$(TOP_VIEW_RUN) RUN_LOG_NAME_STEM=7_views_slow VIEW_CORNER=slow VIEW_LEF=1
+
+$(TOP_VIEWS)/ris_top_fast.lib: $(TOP_VIEW_INPUTS)
+	$(TOP_VIEW_RUN) RUN_LOG_NAME_STEM=7_views_fast VIEW_CORNER=fast
+
+$(TOP_VIEWS)/ris_top_typical.lib: $(TOP_VIEW_INPUTS)
+	$(TOP_VIEW_RUN) RUN_LOG_NAME_STEM=7_views_typical VIEW_CORNER=typical VIEW_LIB_FILES="$(TOP_TYPICAL_LIBS)"
