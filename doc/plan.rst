@@ -365,3 +365,18 @@ The Python model is the bit-exact statement of the four planes and writes the ve
 The self-checking top-level testbench is written from the interface specification, independently of the RTL.
 It checks every response against the plane contents at the response's SRAM access edge, and it covers the review findings in the runs that the design review names.
 The partitions are tested where they stand, inside the top.
+
+The sign-off command covers function, timing, layout, power and drop at each level.
+Our own checks, run by ``make signoff`` after it, cover what it does not measure:
+
+- flat timing of both final netlists with each level's extraction, in every mode at SS and FF, with skew across the hierarchy at the registers of both levels;
+- a four-state reset simulation in Icarus of the RTL and of the final netlists, in which no control output may be unknown after reset;
+- the cell-list and SLVT audit of both final netlists;
+- the share of flops behind clock gates, and the idle-to-full standard-cell power ratio from the idle and workload runs;
+- the static drop of the top fed at its bumps, and of the partition fed only at the top's landing vias;
+- a shift simulation through every scan chain at both levels;
+- utilization, channel widths, pin sides, macro orientation and routing layers of both final layouts.
+
+Each of them has a bad input under ``tests/cases`` on which it must fail.
+The sign-off SDCs put no slew limit on clock paths, so no clock-slew measurement of our own is made.
+Sign-off's clock check holds the clock-pin slew to 60 ps at TT, and the flow's SDC holds every pin, clock pins included, to 320 ps.
