@@ -10,6 +10,7 @@ The design is not signed off.
 The partition `ris_bank` is signed off: its full `signoff run` ends in SIGNOFF PASS (run R06, repeated by the clean rebuilds R11, R15, R19 and R20).
 The top `ris_top` passes every check of its full `signoff run` (setup +8.2 ps, hold +1.8 ps), and ends in SIGNOFF OPEN on power and IR drop, where the sign-off command stops on the locked SRAM power entry at the top (the `tool:` rows in `signoff/pending`). Every one of the project's own checks passes on the same layout, flat timing across the hierarchy included.
 These figures come from run R18, and run R20 made them again with `make -j2 signoff` from a clean clone of commit `f9ea39a`: both levels to GDS, the sign-off command on each and the own checks, with the final netlists and DEFs byte for byte R18's.
+Run R21 ran the sign-off command and the own checks again through `make -j2 signoff` on that build, with the same results, and `make` ended with status 2 because the top's verdict is SIGNOFF OPEN.
 The runs, with the commit and the change behind each, are listed in [runs/runs.rst](runs/runs.rst).
 The RTL is frozen at commit `fadb6d4` (see the plan, RTL freeze).
 
@@ -53,12 +54,13 @@ Closed:
 - the partition's timing views as the top reads them: setup and hold tables over the input transition with the derates in them, where `write_timing_model` gave one scalar without derates (R16);
 - at the top, setup (+8.2 ps) and hold (+1.8 ps) in every mode and corner at sign-off, its routing (no router marker), LVS, DRC in the deck's sampled windows, electrical limits, clock-pin slew, port skew and gate-level runs (R18, R20);
 - flat timing of both final netlists in every mode at SS and FF: setup +5.6 ps and hold +9.2 ps at SS, hold +0.1 ps at FF, and skew across the hierarchy 93.7 ps at SS and 89.9 ps at FF (R18, R20);
-- the top's idle power (14.25% of full load) and its static drop on the legal grid (1.59%), in the project's own checks (R18, R20).
+- the top's idle power (14.25% of full load) and its static drop on the legal grid (1.59%), in the project's own checks (R18, R20);
+- the hand-off of both levels with `make handoff`, the top's LEF and Liberty views of three corners included, described in the integration notes (R21).
 
 Open (details and figures in `signoff/pending` and runs R20, R18 and R16):
-- the top's power and IR drop in the sign-off command, which stops on the locked SRAM power entry at the top (a `tool:` row in `signoff/pending`, tried again with signoff 1.6d in R18 and R20). The project's own checks stand in: the power-ratio script for the power, and the drop checks `top-ir` and `partition-ir` (PSM) for the drop.
+- the top's power and IR drop in the sign-off command, which stops on the locked SRAM power entry at the top (a `tool:` row in `signoff/pending`, tried again with signoff 1.6d in R18, R20 and R21). The project's own checks stand in: the power-ratio script for the power, and the drop checks `top-ir` and `partition-ir` (PSM) for the drop.
 
-Weaknesses of the project's own checks: the top's drop check raises PSM's node pitch on M7 to M9 so that each via array becomes one node, because PSM left the straps open at their arrays; the partitions' current is spread evenly over their landing vias; the figures depend on the mesh pitch, as run R10 records. The partition's timing views take its clock as ideal at its pin, where the top delivers it at about 27 ps, and read the worst path into partition 3 about 4 ps worse than flat timing (R16). The ECO's marker check compares the router's markers after the ECO with those of the same router pass on the unchanged routed database; about 460 markers, spacing of the clock nets' double-spacing rule against the rails and pins, appear in both, and the check does not judge them; sign-off's DRC reads the layout only in its sampled windows (R17). Flat hold at FF stands at +0.1 ps, on a top register into partition 3, which sign-off reads through the partition's view with more slack; the ECO's port margins rest on the offsets between the top's and the flat reference register that R17 measured (16.3 ps for output setup, 23.1 ps for input hold at SS), not on the flat reference itself, and `scan_out[124]` stays under the 30 ps port margin at +19.3 ps in sign-off and +5.6 ps flat (R18).
+Weaknesses of the project's own checks: the top's drop check raises PSM's node pitch on M7 to M9 so that each via array becomes one node, because PSM left the straps open at their arrays; the partitions' current is spread evenly over their landing vias; the figures depend on the mesh pitch, as run R10 records. The partition's timing views take its clock as ideal at its pin, where the top delivers it at about 27 ps, and read the worst path into partition 3 about 4 ps worse than flat timing (R16). The ECO's marker check compares the router's markers after the ECO with those of the same router pass on the unchanged routed database; about 460 markers, spacing of the clock nets' double-spacing rule against the rails and pins, appear in both, and the check does not judge them; sign-off's DRC reads the layout only in its sampled windows (R17). Flat hold at FF stands at +0.1 ps, on a top register into partition 3, which sign-off reads through the partition's view with more slack; the ECO's port margins rest on the offsets between the top's and the flat reference register that R17 measured (16.3 ps for output setup, 23.1 ps for input hold at SS), not on the flat reference itself, and `scan_out[124]` stays under the 30 ps port margin at +19.3 ps in sign-off and +5.6 ps flat (R18). The top's Liberty views for the chip give each input's setup and hold as OpenSTA's scalar without the derates, so chip timing must add its own margin on them (R21).
 
 ## Using the repository
 
