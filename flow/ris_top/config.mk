@@ -160,6 +160,9 @@ export TOP_ECO_HOLD_MARGIN = 5
 # hold 23.1 ps later at SS (R17), so these margins cover both readings.
 export TOP_ECO_PORT_SETUP_MARGIN = 30
 export TOP_ECO_PORT_HOLD_MARGIN = 30
+# Hold into the partitions' pins at the fast corner (ps). Their views read it better than flat timing of both
+# netlists does, by 1.7 ps on R18's worst path, where sign-off read +1.8 ps and flat timing +0.1 ps.
+export TOP_ECO_PARTITION_HOLD_MARGIN = 8
 # Clock buffers above the top's latest registers are made faster where every register below them lies within
 # this window of the latest (ps), so that no earlier register moves further from the others.
 export TOP_ECO_LATE_WINDOW = 15

@@ -18,8 +18,8 @@
 # Steps of the plan: drivers over the slew target; data cells on paths under the setup margin (R to L, L to SL);
 # clock buffers above the top's latest registers; the partitions' clock chains towards the skew target; the
 # data cells again; sizing on paths still under the margin; slower cells after input ports whose hold is under
-# the port margin at the slow corner. Paths to output ports are repaired to the port margin for setup. Hold
-# keeps its floor throughout.
+# the port margin at the slow corner; slower cells on paths into the partitions under their hold margin at the
+# fast corner. Paths to output ports are repaired to the port margin for setup. Hold keeps its floor throughout.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_base.odb 5_1_grt.sdc
 set block [ord::get_db_block]
@@ -940,6 +940,103 @@ port_hold_repair
 read_extraction
 refresh_budgets
 report_eco "After the sizing"
+
+# PARTITION PIN HOLD
+# The partitions' views read hold at their input pins better than flat timing of both netlists does (R18: +1.8
+# ps at FF into partition 3's rst_n, +0.1 ps flat). A path into a partition pin under
+# TOP_ECO_PARTITION_HOLD_MARGIN at the fast corner takes a slower cell in place of one of its data cells, as
+# the port hold step does, nearest the pin first. Flops keep their cells: after a flop's swap the session read
+# the worst setup slack as -1,684 ps, although a session with that swap alone read it unchanged.
+proc fast_hold_slack { startpoint endpoint } {
+  set paths [find_timing_paths -path_delay min -corner fast -from $startpoint -to $endpoint]
+  return [expr { [llength $paths] ? [get_property [lindex $paths 0] slack] : -1e9 }]
+}
+
+proc partition_hold_repair { } {
+  global setup_margin
+  set margin $::env(TOP_ECO_PARTITION_HOLD_MARGIN)
+  set partition_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == ris_bank" *] \
+    -filter "direction == input"]
+  set sized [dict create]
+  for { set round 1 } { $round <= 4 } { incr round } {
+    set cases {}
+    foreach path [find_timing_paths -path_delay min -corner fast -to $partition_inputs -sort_by_slack \
+                    -group_path_count 50 -endpoint_path_count 1 -slack_max $margin] {
+      set drivers {}
+      foreach point [get_property $path points] {
+        set iterm [sta::sta_to_db_pin [get_property $point pin]]
+        if { $iterm != "NULL" && $iterm != "" && [$iterm isOutputSignal] } {
+          set drivers [linsert $drivers 0 [$iterm getInst]]
+        }
+      }
+      lappend cases [list [get_property $path startpoint] [get_property $path endpoint] $drivers]
+    }
+    set changed 0
+    foreach case $cases {
+      lassign $case startpoint endpoint drivers
+      set label "[get_full_name $startpoint] to [get_full_name $endpoint]"
+      set hold [fast_hold_slack $startpoint $endpoint]
+      if { $hold >= $margin } {
+        continue
+      }
+      set worst_setup [expr { [sta::time_sta_ui [sta::worst_slack_cmd max]] - 0.1 }]
+      set worst_hold [expr { min($hold, [sta::time_sta_ui [sta::worst_slack_cmd min]]) }]
+      set cap_violations [capacitance_violations]
+      set best ""
+      set best_hold $hold
+      foreach inst $drivers {
+        set master [$inst getMaster]
+        if { ![data_cell $inst] || [regexp {^(DF|SDF|DH|DL|ICG)} [$master getName]]
+             || [dict exists $sized [$inst getName]] } {
+          continue
+        }
+        set setup_floor [expr { min($setup_margin, [get_property [output_pin $inst] slack_max]) }]
+        foreach candidate [slower_candidates $master] {
+          $inst swapMaster $candidate
+          set cand_hold [fast_hold_slack $startpoint $endpoint]
+          set ok [expr { $cand_hold > $hold && [get_property [output_pin $inst] slack_max] >= $setup_floor
+                         && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $worst_setup
+                         && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $worst_hold
+                         && [net_slew_ok $inst] && [capacitance_violations] <= $cap_violations }]
+          $inst swapMaster $master
+          if { !$ok } {
+            continue
+          }
+          set reaches [expr { $cand_hold >= $margin }]
+          set best_reaches [expr { $best != "" && $best_hold >= $margin }]
+          if { $best == "" || ($reaches && !$best_reaches)
+               || ($reaches && [lindex $best 0] == $inst && $cand_hold < $best_hold)
+               || (!$reaches && !$best_reaches && $cand_hold > $best_hold) } {
+            set best [list $inst $candidate]
+            set best_hold $cand_hold
+          }
+        }
+        if { $best != "" && $best_hold >= $margin } {
+          break
+        }
+      }
+      if { $best == "" } {
+        puts [format "  %s: hold %.1f ps, no slower data cell keeps setup and slew" $label $hold]
+        continue
+      }
+      lassign $best inst candidate
+      puts [format "  %s: %s %s -> %s, hold %.1f -> %.1f ps" $label [$inst getName] \
+        [[$inst getMaster] getName] [$candidate getName] $hold $best_hold]
+      $inst swapMaster $candidate
+      dict set sized [$inst getName] 1
+      incr changed
+    }
+    puts [format "ECO partition hold round %d: %d paths, %d cells slowed, setup %.1f ps, hold %.1f ps" $round \
+      [llength $cases] $changed [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+      [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    if { $changed == 0 } {
+      break
+    }
+  }
+  puts "ECO: [dict size $sized] cells slowed on hold paths into the partitions"
+}
+partition_hold_repair
+report_eco "After the partition pin hold"
 report_checks -path_delay max -digits 1 -fields {slew cap fanout}
 puts "Ports: setup to output ports and hold from input ports"
 report_checks -path_delay max -to [all_outputs] -group_path_count 5 -endpoint_path_count 1 -format end
