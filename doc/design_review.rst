@@ -31,7 +31,7 @@ First review
      - Synchronous reset cannot reach flops behind a gate whose enable register is reset to 0. From a random start they keep stale busy or write strobes, and the first read after reset is masked for ever.
      - high
      - Every clock-gate enable is forced on while its domain is in reset, and the minimum reset length counts that cycle.
-     - sign-off's gate-level runs from three random starts and from all ones on both final netlists (runs R06 and R18); first-cycle accesses in ``core_reset`` and ``both_resets``
+     - sign-off's gate-level runs from three random starts and from all ones on both final netlists (runs R06 and R22); first-cycle accesses in ``core_reset`` and ``both_resets``
    * - R4
      - The cycle model gives 3.8 to 3.9 words per cycle in row order, but 3.3 to 3.4 when each block is read stripe by stripe, under the 3.5 goal. A lookahead of two per queue reached only 3.45.
      - medium
@@ -46,17 +46,17 @@ First review
      - With ``apb_clk`` asynchronous only in ``func``, the synchronizer inputs became hold paths in ``capture``, with about 200 ps of tree difference, failing at the fast corner.
      - medium
      - The clocks are asynchronous in every mode, with the same crossing constraints in all three SDCs.
-     - sign-off timing in every mode at both corners, with capture and shift hold at FF at +12.6 ps in the partition (R06) and +1.8 ps at the top (R18)
+     - sign-off timing in every mode at both corners, with capture and shift hold at FF at +12.6 ps in the partition (R06) and +6.6 ps at the top (R22)
    * - R7
      - The 184-bit beat registers of the partition and the top were ungated. Their 1,656 flops would put idle power at 18 to 20% of full load and leave the gating target no room.
      - medium
      - The partition's beat register is gated by ``ingest_valid`` and the top's by ``s_axis_tvalid``.
-     - idle-to-full power ratio (9.75% partition, 14.25% top) and gated-flop share (99.37% and 97.84%) of the final netlists (run R18)
+     - idle-to-full power ratio (9.75% partition, 14.25% top) and gated-flop share (99.37% and 97.84%) of the final netlists (run R22)
    * - R8
      - The top's gates took ``req_valid`` and the grant as enables at the spine's clock centre. The enable arrived about 460 ps into the cycle, and the gate missed enable setup by 20 to 190 ps.
      - medium
      - The top's gates sit low in its tree, close to their flops, with enables from registered flags where possible.
-     - clock-gate enable setup in sign-off timing at the slow corner, within the worst setup slack of +25.6 ps in the partition (R06) and +8.2 ps at the top (R18)
+     - clock-gate enable setup in sign-off timing at the slow corner, within the worst setup slack of +25.6 ps in the partition (R06) and +8.2 ps at the top (R22)
    * - R9
      - The last plane writes of a stripe land several cycles after ``tlast``. A read of row 127 one cycle after ``tlast`` returned the old stripe with nothing to tell the requester.
      - medium
@@ -84,7 +84,7 @@ Second review
      - The partition is analysed as fed over the whole of its M6 straps, but M6 is fed only where the top's M7 straps land, and none land under the requester bus. An edge SRAM of a middle south partition then draws its current along about 43 um of M6, for an estimated 1.8% more drop that neither level counts.
      - medium
      - The top's M7 straps are placed between groups of bus wires. The partition's drop analysis is fed only at the M7 landing points of the worst position.
-     - the drop check ``partition-ir``, with the partition fed only at the top's M7 landing vias in the worst of its eight positions: 0.39% against its 1.0% share (run R18)
+     - the drop check ``partition-ir``, with the partition fed only at the top's M7 landing vias in the worst of its eight positions: 0.39% against its 1.0% share (run R22)
    * - S2
      - A start-value write that crosses into ``core_clk`` while the first beat of a stripe is accepted had no defined outcome, and a write held until idle could lock the APB bus behind a paused source.
      - medium

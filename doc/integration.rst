@@ -3,7 +3,7 @@ Rauma-RIS integration notes
 
 ``ris_top`` is a hard block of 700.218 by 277.830 um on ASAP7, and the chip carries four of them.
 These notes give what chip integration needs beyond the interface specification: the files, the outline and pins, power, clocks, timing and test.
-Figures come from run R18, which the clean rebuild R20 repeated byte for byte, unless another run is named.
+Figures come from run R22 unless another run is named.
 
 Hand-off files
 --------------
@@ -118,16 +118,16 @@ The block meets the specification's port budgets at sign-off: 380 ps for the req
      - run
    * - setup at SS, every mode
      - +8.2 ps (``scan_in[35]`` into partition 1)
-     - R18
+     - R22
    * - hold at FF, every mode
-     - +1.8 ps (reset register into partition 3)
-     - R18
+     - +6.6 ps (``scan_in[181]`` into partition 7)
+     - R22
    * - flat timing of both netlists, hold at FF
-     - +0.1 ps (the same path)
-     - R18
+     - +5.5 ps (partition 5's read data into port 2)
+     - R22
    * - output setup at SS, ``scan_out[124]``
      - +19.3 ps
-     - R18
+     - R22
 
 The timing views come from OpenSTA's ``write_timing_model``, with the functional SDC and no driver on any port.
 They give each input one scalar setup and one scalar hold value, timed at the transition that the session puts on the port, and they leave the 5% derates out.
@@ -146,4 +146,4 @@ Estimates and open items
 - Every SRAM figure rests on the kit's typical-only SRAM view, which the SDCs derate by 10%. SRAM timing and power are therefore estimates.
 - The sign-off command stops on the SRAM power entry at the top before it measures power and drop, so the own checks above stand in for it.
 - Sign-off reads DRC at the top only in the deck's sampled windows (398 of 1,988).
-- The hold margins above are thin, and the chip's clock tree must not add skew between the ``core_clk`` pins of one block.
+- The hold margins above are a few picoseconds, and the chip's clock tree must not add skew between the ``core_clk`` pins of one block.

@@ -207,6 +207,7 @@ Derates are 5% early and late on cells and nets, and 10% on the SRAMs, which hav
 Budgets at the top ports are 380 ps for the requester ports in and out, 470 ps for the ingest and 4.0 ns for APB, each counted from the mean clock arrival at the registers.
 At the top the partitions are blocks, so that mean is the top's registers' alone; read flat, with the partitions' registers among them, another register gives the reference, which on the R17 layout moved the output ports' required time 16.3 ps earlier and the input ports' hold 23.1 ps later at the slow corner.
 The ECO after routing therefore repairs paths to output ports to 30 ps of setup and paths from input ports to 30 ps of hold at the slow corner, so that both readings pass (run R18).
+Hold into a partition pin is read through the partition's view, which read the worst such path 1.7 ps better than flat timing of both netlists (run R18: +1.8 ps against +0.1 ps at FF, on partition 3's reset). The ECO therefore also gives every path into a partition pin 8 ps of hold at the fast corner, with a slower data cell where it has less and that cell keeps setup. Three scan inputs into partition 7 keep 6.8 to 7.9 ps, because their first cells carry the top's worst setup paths (run R22).
 The requester and ingest pins are far from the spine centre, so their registers have about 540 ps of the cycle for the wire and the first logic.
 
 The top reads each partition through timing views written from the routed partition, one corner a session, with no driver on any port.
