@@ -85,7 +85,8 @@ Results
 
 The partition's ``signoff run`` ended in SIGNOFF PASS again (13:42 to 13:56). The top's ``signoff run`` (14:40 to
 15:17, DRC 2,214 s) ended in SIGNOFF OPEN on the power and IR ``tool:`` rows alone, with 28 checks passed. A second
-run with ``--record`` wrote the figures to ``runs/signoff.csv``. Every own check passes, and every bad-input case
+run with ``--record`` (15:27 to 16:06, the same verdict) wrote the figures to ``runs/signoff.csv``, where only the
+hold slack (0.006648 ns) and the cell area (2,457.82 um2) changed. Every own check passes, and every bad-input case
 fails as it should. Lines from the flat timing:
 
 .. code-block:: text

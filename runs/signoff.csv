@@ -25,12 +25,12 @@ ris_top,bench_words_per_cycle,3.722
 ris_top,bench_words_per_cycle_no_loading,4.142
 ris_top,bench_words_per_cycle_stripe_order,3.391
 ris_top,bench_words_per_cycle_stripe_order_no_loading,3.698
-ris_top,cell_area_um2,2457.85
+ris_top,cell_area_um2,2457.82
 ris_top,core_area_um2,194542
 ris_top,die_area_um2,194542
 ris_top,excepted_endpoints,1770
 ris_top,exceptions,30
-ris_top,hold_slack_ns,0.001788
+ris_top,hold_slack_ns,0.006648
 ris_top,max_delays_ns,10.9469
 ris_top,period_ns,0.9469
 ris_top,setup_slack_ns,0.008233
