@@ -9,9 +9,10 @@ It is built on ASAP7 as eight hardened partitions (`ris_bank`, four 256x128 SRAM
 The design is not signed off.
 The partition `ris_bank` is signed off: its full `signoff run` ends in SIGNOFF PASS (run R06, repeated by the clean rebuilds R11, R15, R19 and R20).
 The top `ris_top` passes every check of its full `signoff run` (setup +8.2 ps, hold +6.6 ps), and ends in SIGNOFF OPEN on power and IR drop, where the sign-off command stops on the locked SRAM power entry at the top (the `tool:` rows in `signoff/pending`). Every one of the project's own checks passes on the same layout, flat timing across the hierarchy included.
-These figures come from run R22, whose ECO stage after routing gives the paths into the partitions' pins a hold margin of their own, on the routed database that run R20 rebuilt with `make -j2 signoff` from a clean clone of commit `f9ea39a`. R20 made R18's figures again, with the final netlists and DEFs byte for byte R18's, and R22 differs from R18 in one inverter. R22 ran its stages one by one on that routed database, and a clean `make signoff` with its flow has not been run.
+These figures come from run R22 (the ECO stage of commit `f0ecde8`, on the flow of `f9ea39a` otherwise), whose ECO stage after routing gives the paths into the partitions' pins a hold margin of their own, on the routed database that run R20 rebuilt with `make -j2 signoff` from a clean clone of commit `f9ea39a`. R20 made R18's figures again, with the final netlists and DEFs byte for byte R18's, and R22 differs from R18 in one inverter. R22 ran its stages one by one on that routed database, and a clean `make signoff` with its flow has not been run.
 Run R21 ran the sign-off command and the own checks again through `make -j2 signoff` on R20's build, with the same results, and `make` ended with status 2 because the top's verdict is SIGNOFF OPEN.
 The runs, with the commit and the change behind each, are listed in [runs/runs.rst](runs/runs.rst).
+The partition's layout pictures in `runs/` come from R06, whose partition every later run rebuilt unchanged, and the top's routed picture from R22.
 The RTL is frozen at commit `fadb6d4` (see the plan, RTL freeze).
 
 ## Targets and results
