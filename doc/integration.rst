@@ -129,9 +129,27 @@ The block meets the specification's port budgets at sign-off: 380 ps for the req
      - +19.3 ps
      - R22
 
-The timing views come from OpenSTA's ``write_timing_model``, with the functional SDC and no driver on any port.
-They give each input one scalar setup and one scalar hold value, timed at the transition that the session puts on the port, and they leave the 5% derates out.
-Chip timing must therefore add its own on-chip variation on the block's check arcs, or read the block from its netlist and SPEF.
+The timing views come from OpenSTA's ``write_timing_model``, with the functional SDC and no driver on any port, one corner a session.
+``write_timing_model`` gives each input one scalar setup and one scalar hold value, timed at the transition that the session puts on the port, and leaves the 5% derates out.
+The view step therefore writes each input's setup and hold as a table over the input transition, from 5 to 640 ps, with the derates in it, as it does for the partition's views; each entry is the scalar plus the slack that the derates and the transition take away, read against the clock that the arc names.
+It stops if the scalar plus the plain slack differs between the arcs of one clock, which tells that the session's scalars were not taken as expected.
+Every input with check arcs but the two resets, 487 of 489, carries tables (run R23, on R22's layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - largest setup at 5 / 80 / 320 ps
+     - largest hold at 5 / 80 / 320 ps
+   * - slow
+     - 89.5 / 104.6 / 135.3 ps
+     - 626.3 / 611.4 / 590.1 ps
+   * - fast
+     - 29.0 / 38.4 / 60.0 ps
+     - 368.9 / 359.5 / 349.4 ps
+
+The hold values are the block's clock insertion less the shortest input path: the chip must hold its inputs about 0.63 ns after the clock edge at the ``core_clk`` pin at SS, or balance its own tree against the block's insertion.
+The two resets, ``core_rst_n`` and ``apb_rst_n``, keep ``write_timing_model``'s scalars without derates, because the SDC bounds them by ``set_max_delay`` from the pin and not by an input delay against a clock; chip timing must add its own on-chip variation on those two.
 
 Test
 ----

@@ -7,13 +7,16 @@
 # SRAMs) on the partition's own data and clock paths, which flat timing counts.
 #
 # This step replaces each setup (recovery) and hold (removal) constraint of an input by a table over the
-# constrained pin's transition (VIEW_CHECK_SLEWS, ps). With every data input at a plain input delay of 0
-# against core_clk and no driver, the worst slack through each input and data edge is read at each
-# transition with the SDC's derates, and once more at 0 ps with every derate at 1.0, which are the
-# conditions of write_timing_model's scalar. Each entry is the scalar plus the slack that the derates and
-# the transition take away. The scalar plus that last slack is the same for every setup arc (the period
-# less the setup uncertainty) and for every hold arc (less the hold uncertainty), and the step stops if it
-# is not, or if an arc has no path, or if a table is not scalar.
+# constrained pin's transition (VIEW_CHECK_SLEWS, ps). Each input is put at a plain input delay of 0
+# against the clock that its check arcs name (related_pin), with no driver, and the worst slack through
+# each input and data edge is read at each transition with the SDC's derates, and once more at 0 ps with
+# every derate at 1.0, which are the conditions of write_timing_model's scalar. Each entry is the scalar
+# plus the slack that the derates and the transition take away. For each clock, the scalar plus that last
+# slack is the same for every setup arc (the period less the setup uncertainty) and for every hold arc (less
+# the hold uncertainty), and the step stops if it is not, if an input has check arcs to two clocks, if an
+# arc has no path, or if a table is not scalar. The inputs named in keep_scalar, whose paths the SDC bounds
+# by set_max_delay from the port rather than by an input delay against a clock (asynchronous resets), keep
+# write_timing_model's scalars; the step stops if one of them has no check arc.
 
 set ::view_check_slews { 5 10 20 40 80 160 320 640 }
 set ::view_check_properties { slack_max_rise slack_max_fall slack_min_rise slack_min_fall }
@@ -34,9 +37,52 @@ proc view_check_slacks { ports } {
   return $slacks
 }
 
-proc tabulate_view_checks { lib_file report_file } {
+# The clock of each input's check arcs, from the related_pin of its timing groups.
+proc view_check_clocks { lines keep_scalar } {
+  set clocks {}
+  set kept {}
+  set pin ""
+  set related ""
+  foreach line $lines {
+    if { [regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> name] } {
+      set pin $name
+      set related ""
+    } elseif { [regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> name] } {
+      set related $name
+    } elseif { [regexp {^\s*timing_type\s*:\s*(setup|hold|recovery|removal)_\w+\s*;} $line] } {
+      if { $pin in $keep_scalar } {
+        dict set kept $pin 1
+        continue
+      }
+      if { $related == "" } {
+        utl::error FLW 972 "a check arc of $pin names no related pin ahead of its timing type"
+      }
+      if { [dict exists $clocks $pin] && [dict get $clocks $pin] != $related } {
+        utl::error FLW 973 "$pin has check arcs to [dict get $clocks $pin] and to $related"
+      }
+      dict set clocks $pin $related
+    }
+  }
+  foreach pin $keep_scalar {
+    if { ![dict exists $kept $pin] } {
+      utl::error FLW 974 "$pin is to keep its scalar check arcs, but the view has none on it"
+    }
+  }
+  return $clocks
+}
+
+proc tabulate_view_checks { lib_file report_file { keep_scalar {} } } {
+  set in [open $lib_file]
+  set lines [split [read $in] "\n"]
+  close $in
+  set pin_clocks [view_check_clocks $lines $keep_scalar]
   set ports [all_inputs -no_clocks]
-  set_input_delay 0 -clock core_clk $ports
+  foreach port $ports {
+    set name [get_full_name $port]
+    if { [dict exists $pin_clocks $name] } {
+      set_input_delay 0 -clock [get_clocks [dict get $pin_clocks $name]] $port
+    }
+  }
   set derated {}
   foreach slew $::view_check_slews {
     set_input_transition $slew $ports
@@ -46,15 +92,12 @@ proc tabulate_view_checks { lib_file report_file } {
   set_input_transition 0 $ports
   set plain [view_check_slacks $ports]
 
-  set in [open $lib_file]
-  set lines [split [read $in] "\n"]
-  close $in
   set out {}
   set pin ""
   set kind ""
   set edge ""
   set tables {}
-  set offsets { setup {} hold {} }
+  set offsets {}
   set template_done 0
   foreach line $lines {
     if { !$template_done && [regexp {^\s*lu_table_template\(} $line] } {
@@ -67,6 +110,8 @@ proc tabulate_view_checks { lib_file report_file } {
     if { [regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> name] } {
       set pin $name
       set kind ""
+    } elseif { $pin in $keep_scalar } {
+      # kept as write_timing_model gave it
     } elseif { [regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type] } {
       switch -- $type {
         setup_rising - recovery_rising { set kind setup }
@@ -90,7 +135,7 @@ proc tabulate_view_checks { lib_file report_file } {
       if { $reference == "none" } {
         utl::error FLW 968 "the view has a $kind arc on $pin ($edge), through which no path was timed"
       }
-      dict lappend offsets $kind [expr { $value + $reference }]
+      dict lappend offsets [list $kind [dict get $pin_clocks $pin]] [expr { $value + $reference }]
       set row {}
       foreach slew $::view_check_slews {
         set slack [lindex [dict get $derated $slew $pin] $index]
@@ -109,11 +154,11 @@ proc tabulate_view_checks { lib_file report_file } {
   if { !$template_done || ![llength $tables] } {
     utl::error FLW 969 "no template or no check arc found in $lib_file"
   }
-  foreach kind { setup hold } {
-    set values [lsort -real [dict get $offsets $kind]]
+  dict for {key values} $offsets {
+    set values [lsort -real $values]
     if { [lindex $values end] - [lindex $values 0] > 0.5 } {
-      utl::error FLW 970 [format "the %s scalars are not those of the session: scalar plus slack spans %.2f to %.2f ps" \
-        $kind [lindex $values 0] [lindex $values end]]
+      utl::error FLW 970 [format "the %s scalars against %s are not those of the session: scalar plus slack spans %.2f to %.2f ps" \
+        {*}$key [lindex $values 0] [lindex $values end]]
     }
   }
   set tmp $lib_file.tmp
@@ -126,6 +171,9 @@ proc tabulate_view_checks { lib_file report_file } {
   set fh [open $report_file w]
   puts $fh "# Check arcs of [file tail $lib_file] over the constrained pin's transition (ps), derates included"
   puts $fh "# pin, check, data edge, constraint at 5, 20, 80 and 320 ps"
+  if { [llength $keep_scalar] } {
+    puts $fh "# scalar check arcs kept as written by write_timing_model: [join $keep_scalar { }]"
+  }
   foreach kind { setup hold } {
     set of_kind [lsearch -all -inline -index 1 $tables $kind]
     set summary [format "SUMMARY %s arcs %d largest" $kind [llength $of_kind]]

@@ -167,7 +167,7 @@ top-final-check:
 # Written from the ECO's final database and the flow's extraction, one corner a session.
 TOP_VIEWS = $(TOP_WORK)/views
 TOP_VIEW_INPUTS = $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef \
-  $(TOP_PROJECT)/constraints/ris_top_func.sdc $(TOP_FLOW_DIR)/views.tcl
+  $(TOP_PROJECT)/constraints/ris_top_func.sdc $(TOP_FLOW_DIR)/views.tcl $(TOP_PROJECT)/flow/common/view_checks.tcl
 TOP_VIEW_RUN = $(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/views.tcl VIEW_DIR=$(TOP_VIEWS) \
   VIEW_SDC=$(TOP_PROJECT)/constraints/ris_top_func.sdc
 # The flow defines no typical corner, so its Liberty list is given here.

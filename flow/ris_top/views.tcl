@@ -29,6 +29,11 @@ report_worst_slack -min -digits 1
 
 # VIEWS
 write_timing_model -library_name ris_top_$corner -cell_name ris_top $::env(VIEW_DIR)/ris_top_$corner.lib
+# Check arcs as tables over the input transition, with the SDC's derates in them, as for the partition's views.
+# The two resets keep their scalars: the SDC bounds them by set_max_delay from the port, not against a clock.
+source [file join [file dirname [file dirname [file normalize [info script]]]] common view_checks.tcl]
+tabulate_view_checks $::env(VIEW_DIR)/ris_top_$corner.lib $::env(VIEW_DIR)/ris_top_${corner}_checks.rpt \
+  { core_rst_n apb_rst_n }
 if { [info exists ::env(VIEW_LEF)] } {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/ris_top.lef
 }

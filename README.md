@@ -61,7 +61,7 @@ Closed:
 Open (details and figures in `signoff/pending` and runs R22, R20, R18 and R16):
 - the top's power and IR drop in the sign-off command, which stops on the locked SRAM power entry at the top (a `tool:` row in `signoff/pending`, tried again with signoff 1.6d in R18, R20, R21 and R22). The project's own checks stand in: the power-ratio script for the power, and the drop checks `top-ir` and `partition-ir` (PSM) for the drop.
 
-Weaknesses of the project's own checks: the top's drop check raises PSM's node pitch on M7 to M9 so that each via array becomes one node, because PSM left the straps open at their arrays; the partitions' current is spread evenly over their landing vias; the figures depend on the mesh pitch, as run R10 records. The partition's timing views take its clock as ideal at its pin, where the top delivers it at about 27 ps, and read the worst path into partition 3 about 4 ps worse than flat timing (R16). The ECO's marker check compares the router's markers after the ECO with those of the same router pass on the unchanged routed database; about 460 markers, spacing of the clock nets' double-spacing rule against the rails and pins, appear in both, and the check does not judge them; sign-off's DRC reads the layout only in its sampled windows (R17). The partitions' views read hold into a partition pin better than flat timing does (1.7 ps on R18's worst path), so the ECO keeps 8 ps of hold at FF on those paths, and three scan inputs into partition 7 keep only 6.8 to 7.9 ps there because no slower cell keeps their setup (R22); the ECO's port margins rest on the offsets between the top's and the flat reference register that R17 measured (16.3 ps for output setup, 23.1 ps for input hold at SS), not on the flat reference itself, and `scan_out[124]` stays under the 30 ps port margin at +19.3 ps in sign-off and +5.6 ps flat (R18, R22). The top's Liberty views for the chip give each input's setup and hold as OpenSTA's scalar without the derates, so chip timing must add its own margin on them (R21).
+Weaknesses of the project's own checks: the top's drop check raises PSM's node pitch on M7 to M9 so that each via array becomes one node, because PSM left the straps open at their arrays; the partitions' current is spread evenly over their landing vias; the figures depend on the mesh pitch, as run R10 records. The partition's timing views take its clock as ideal at its pin, where the top delivers it at about 27 ps, and read the worst path into partition 3 about 4 ps worse than flat timing (R16). The ECO's marker check compares the router's markers after the ECO with those of the same router pass on the unchanged routed database; about 460 markers, spacing of the clock nets' double-spacing rule against the rails and pins, appear in both, and the check does not judge them; sign-off's DRC reads the layout only in its sampled windows (R17). The partitions' views read hold into a partition pin better than flat timing does (1.7 ps on R18's worst path), so the ECO keeps 8 ps of hold at FF on those paths, and three scan inputs into partition 7 keep only 6.8 to 7.9 ps there because no slower cell keeps their setup (R22); the ECO's port margins rest on the offsets between the top's and the flat reference register that R17 measured (16.3 ps for output setup, 23.1 ps for input hold at SS), not on the flat reference itself, and `scan_out[124]` stays under the 30 ps port margin at +19.3 ps in sign-off and +5.6 ps flat (R18, R22). The top's Liberty views for the chip give each input's setup and hold as tables over the input transition with the derates in them, except on the two resets, which keep OpenSTA's scalar without the derates, so chip timing must add its own margin on those (R23).
 
 ## Using the repository
 
