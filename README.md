@@ -56,7 +56,7 @@ Closed:
 - at the top, setup (+8.2 ps) and hold (+6.6 ps) in every mode and corner at sign-off, its routing (no router marker), LVS, DRC in the deck's sampled windows, electrical limits, clock-pin slew, port skew and gate-level runs (R22);
 - flat timing of both final netlists in every mode at SS and FF: setup +5.6 ps and hold +9.2 ps at SS, hold +5.5 ps at FF, and skew across the hierarchy 93.7 ps at SS and 89.9 ps at FF (R22);
 - the top's idle power (14.25% of full load) and its static drop on the legal grid (1.59%), in the project's own checks (R22);
-- the hand-off of both levels with `make handoff`, the top's LEF and Liberty views of three corners included, described in the integration notes (R21, R22).
+- the hand-off of both levels with `make handoff`, the top's LEF and Liberty views of three corners included, their check arcs as tables over the input transition with the derates, described in the integration notes (R21, R22, R23).
 
 Open (details and figures in `signoff/pending` and runs R22, R20, R18 and R16):
 - the top's power and IR drop in the sign-off command, which stops on the locked SRAM power entry at the top (a `tool:` row in `signoff/pending`, tried again with signoff 1.6d in R18, R20, R21 and R22). The project's own checks stand in: the power-ratio script for the power, and the drop checks `top-ir` and `partition-ir` (PSM) for the drop.
