@@ -43,3 +43,11 @@ so the change leaves the partition, and the top that is built on its views, as t
 
 Not checked: the top's views against flat timing of a chip, which does not exist here, and the resets' arcs,
 which carry no derates.
+
+A second draw of DRC windows
+----------------------------
+
+Beside the view sessions, ``signoff run --only drc --seed 3`` (four threads, 49 min) read R22's top GDS in another
+draw of 398 of the die's 1,988 windows: PASS, 3 of 3 items, with the note that 179,118 markers lie in 15 rules
+that stock blocks break too and are not judged, as in the default draw. The two draws together still leave windows
+that the deck has not read.
