@@ -130,7 +130,7 @@ signoff-checks: signoff-top
 
 # HAND-OFF
 # Each level's GDS, netlist, extraction (the kit's one RC corner), LEF and Liberty views, SDCs by mode,
-# scan chain order, cell-list audit and idle-to-full power figures, with a list of checksums.
+# the views' check tables, scan chain order, cell-list audit and idle-to-full power figures, with a list of checksums.
 # The power figures are those of the last own checks, so this target follows make signoff.
 HANDOFF = build/handoff
 
@@ -140,6 +140,7 @@ define handoff_level
 	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
 	cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
 	cp $(addprefix $(3)/$(1),.lef _slow.lib _typical.lib _fast.lib) $(HANDOFF)/$(1)/
+	cp $(addprefix $(3)/$(1)_,slow_checks.rpt typical_checks.rpt fast_checks.rpt) $(HANDOFF)/$(1)/
 	cp $(addprefix constraints/$(1)_,func.sdc shift.sdc capture.sdc) $(HANDOFF)/$(1)/
 	cp $(5)/scan_chains.rpt $(HANDOFF)/$(1)/$(1)_scan_chains.rpt
 	$(KIT_MAKE) -s audit NETLIST=$(2)/6_final.v $(4) > $(HANDOFF)/$(1)/$(1)_audit.txt

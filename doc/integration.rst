@@ -26,6 +26,8 @@ It writes one folder for each level under ``build/handoff``, with a list of SHA-
      - the abstract, with every layer of the block obstructed
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - timing views, one corner a session
+   * - ``LEVEL_slow_checks.rpt``, ``LEVEL_typical_checks.rpt``, ``LEVEL_fast_checks.rpt``
+     - each view's setup and hold tables over the input transition, largest first
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``
      - the sign-off constraints of each mode
    * - ``LEVEL_scan_chains.rpt``

@@ -74,7 +74,7 @@ The project needs these installed tools: `signoff` (the project's sign-off comma
 | `make -f flow/flow.mk bank-place` | the partition through placement |
 | `make -f flow/ris_top/top.mk top-place` | the top through placement, on the partition's views |
 | `make -j2 signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks, failing unless each level ends in SIGNOFF PASS and every check passes (the top's flow runs beside the partition's sign-off; plain `make signoff` runs them one after the other) |
-| `make handoff` | after `make signoff`, each level's GDS, netlist, SPEF, LEF, Liberty views of every corner, SDCs by mode, scan chain order, cell-list audit and power figures in `build/handoff` |
+| `make handoff` | after `make signoff`, each level's GDS, netlist, SPEF, LEF, Liberty views of every corner with their check-table reports, SDCs by mode, scan chain order, cell-list audit and power figures in `build/handoff` |
 | `make own-checks` | flat timing and skew across the hierarchy, the four-state reset simulation, gating share, the idle-to-full power ratio and the static drop of the top and of the partition fed at the top's landing vias |
 
 Only a `signoff run` that ends in SIGNOFF PASS signs a level off.
