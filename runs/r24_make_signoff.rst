@@ -78,3 +78,11 @@ step writes them byte for byte as before. The view sessions read setup and hold 
 
 Not run: ``make signoff`` at ``313e50f`` itself. Its only change to the stages of ``make signoff`` is the table
 step of the views, which writes the partition's views byte for byte as before (R23).
+
+A third draw of DRC windows
+---------------------------
+
+``signoff run --only drc --seed 4`` (eight threads, 26 min) then read R24's top GDS in a third draw of 398 of the
+die's 1,988 windows: PASS, 3 of 3 items, with the note that 178,775 markers lie in 16 rules that stock blocks break
+too and are not judged. With the default draw and ``--seed 3`` (R23), three draws of 398 windows have passed; the
+windows that none of them drew are unread.

@@ -27,7 +27,7 @@ The RTL is frozen at commit `fadb6d4` (see the plan, RTL freeze).
 | static IR drop, partition | at most 1.0% | 0.29% fed over its whole straps (sign-off); 0.39% fed only at the top's landing vias, worst of eight positions (own check) | R06, R22, R24 |
 | static IR drop, top | at most 2.0% | 1.59% (own check, on M9 straps of 1.6 um fed at 16 um bumps; the sign-off command does not measure it, see `signoff/pending`) | R22, R24 |
 | scan chains | at most 250 flops | partition 24 chains of 223 and 224; top 8 chains of 34 to 247, all flushed by the shift simulation | R22, R24 |
-| DRC and LVS | no class beyond a stock block's | partition pass; top DRC passes in the deck's 398 sampled windows of 1,988 and in a second draw of 398 (`--seed 3`), LVS passes | R06, R16, R22, R23, R24 |
+| DRC and LVS | no class beyond a stock block's | partition pass; top DRC passes in the deck's 398 sampled windows of 1,988 and in two more draws of 398 (`--seed 3` and `--seed 4`), LVS passes | R06, R16, R22, R23, R24 |
 | routing | no router marker | partition 0; top 0 | R06, R22, R24 |
 | sustained throughput, row order | at least 3.5 words per cycle | 3.722 (bench), 3.852 (cycle model, 20 seeds) | R03, R04 |
 | throughput, stripe order (known limit) | none | 3.391 (bench), 3.344 (cycle model) | R03, R04 |
