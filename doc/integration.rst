@@ -3,7 +3,7 @@ Rauma-RIS integration notes
 
 ``ris_top`` is a hard block of 700.218 by 277.830 um on ASAP7, and the chip carries four of them.
 These notes give what chip integration needs beyond the interface specification: the files, the outline and pins, power, clocks, timing and test.
-Figures come from run R22, which run R24 rebuilt byte for byte from a clean checkout, unless another run is named.
+Figures come from run R22, which runs R24 and R25 rebuilt byte for byte from a clean checkout, unless another run is named.
 
 Hand-off files
 --------------
