@@ -62,9 +62,10 @@ ir_drop_pct = 2.0
 [routing]
 top_layer = "M7"
 
-[power]
-macro_mw.fakeram_256x128 = 3.0
-
 [[goal]]
 figure = "bench_words_per_cycle"
 min = 3.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 194542
