@@ -309,6 +309,40 @@ The top gates its queue, crossbar and response registers by their valid bits, wi
 Full-load standard-cell power is small because only one bank filters at a time, so the idle target of 15% of full load leaves little room for ungated flops, clock trunks and leakage.
 The aim is at least 95% of flops behind gates.
 
+Top-level ECO
+-------------
+
+After routing we repair the top once more on its own extraction, starting from the routed database before fill, in a flow variant of its own (``eco``, made by ``top-eco``).
+That variant then finishes as the main flow does, and sign-off and the final checks read it.
+
+The repair changes the threshold voltage of cells first.
+The SLVT, LVT and RVT flavours of an ASAP7 cell share their layout apart from the implant, so a Vt swap moves no wire and nothing is routed again.
+Repair that adds cells needs global routes, which a routed database no longer holds (RSZ-0074), and running global routing again made the detailed router route every net anew.
+A path that the Vt swaps leave failing therefore takes another drive of the same function for one of its cells.
+That cell is legalised with every other cell held in place, and only its nets are routed again, within the global routes that the database keeps.
+
+The ECO runs in three sessions, chosen by ``ECO_PHASE``:
+
+- ``plan`` extracts, decides the swaps and writes them to ``eco_swaps.txt``.
+- ``apply`` makes the swaps on the routed database as it came and routes the sized cells' nets.
+- ``markers`` runs the same router pass on the unchanged routed database, as the reference for the router's markers after the apply session.
+
+The plan session never writes the database, because the extraction takes the router's patches off the wires in memory, and a database written after it lost them (11,476 M2 minimum-area markers in run R13).
+
+The plan session repairs in this order:
+
+1. Drivers over the slew target take a faster flavour.
+2. Data cells on paths under the setup margin of 10 ps go from RVT to LVT, and combinational cells from LVT to SLVT.
+3. Clock buffers above the top's latest registers take a faster flavour.
+4. The buffers above each partition's clock pin are traded towards the skew target, as described under Clock tree and gating.
+5. The data cells are swapped again as in step 2.
+6. Cells on paths still under the setup margin take another drive.
+7. After an input port whose hold is under the port margin at the slow corner, the first data cell is made slower.
+8. On a path into a partition whose hold is under its margin at the fast corner, one data cell is made slower.
+
+Paths to output ports are repaired to the port margin for setup.
+Hold keeps its floor throughout, which is 5 ps or the worst hold slack before the setup repair where that is lower.
+
 RTL freeze
 ----------
 

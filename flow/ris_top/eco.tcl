@@ -1,30 +1,7 @@
-# ECO ON THE ROUTED DATABASE
-# Run on the routed database before fill, in a flow variant of its own (top.mk, top-eco), which then
-# finishes as the main flow does; sign-off and the final checks read that variant.
-#
-# The repair works on the extracted parasitics and first changes cells' threshold voltage. An ASAP7 cell's
-# SL, L and R flavours share their layout but for the implant, so no wire moves and nothing is routed again.
-# Repair that adds cells needs global routes, which a routed database no longer holds (RSZ-0074), and global
-# routing it again made the detailed router route every net anew. A path that the Vt swaps leave failing
-# takes another drive of the same function in place of one of its cells; only that cell's nets are routed
-# again, within the global routes that the database keeps.
-#
-# Sessions: ECO_PHASE=plan extracts, decides the swaps and writes them to eco_swaps.txt; ECO_PHASE=apply
-# makes them on the routed database as it came, and routes the sized cells' nets; ECO_PHASE=markers runs the
-# same router pass on the routed database with no change, for the comparison of its markers
-# (scripts/eco_markers.py). The extraction takes the router's patches off the wires in memory, so a database
-# written after it loses them (R13: 11,476 M2 minimum-area markers).
-#
-# Steps of the plan: drivers over the slew target; data cells on paths under the setup margin (R to L, L to SL);
-# clock buffers above the top's latest registers; the partitions' clock chains towards the skew target; the
-# data cells again; sizing on paths still under the margin; slower cells after input ports whose hold is under
-# the port margin at the slow corner; slower cells on paths into the partitions under their hold margin at the
-# fast corner. Paths to output ports are repaired to the port margin for setup. Hold keeps its floor throughout.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_base.odb 5_1_grt.sdc
 set block [ord::get_db_block]
-# The top is built from LVT and RVT cells. Its ECO may take combinational cells on failing paths to their SL
-# twin, whose layout is the same but for the implant; the routed database gets that library here.
+# SL LEF for the Vt swaps
 if { [[ord::get_db] findMaster INVx1_ASAP7_75t_SL] == "NULL" } {
   read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 }
@@ -35,11 +12,8 @@ proc vt_twin { master vt } {
   return [[ord::get_db] findMaster ${base}_$vt]
 }
 
-# A sized cell is wider than the one it replaces: it is legalised with every other cell fixed in place, and
-# the nets of each cell that changed size or moved lose their wires and are routed again. The detailed
-# router keeps the other nets' wires and routes those nets within their global routes, which the database
-# keeps.
-# The router's settings are the flow's (detail_route.tcl), but for the number of passes.
+# ECO ROUTING
+# Detailed routing with the flow's settings
 proc eco_detailed_route { report } {
   set arguments {}
   append_env_var arguments dbProcessNode -db_process_node 1
@@ -49,15 +23,14 @@ proc eco_detailed_route { report } {
   append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  # Iterations 0 and 1 (-droute_end_iter 1): the first routes the open nets and keeps the other wires. The
-  # router reads some 460 markers on the reloaded routing that the flow's own routing ended without (R17), and
-  # later iterations only moved those about. The markers are compared with the same iterations on the routed
-  # database with no change (scripts/eco_markers.py).
+  # Stop after iteration 1. The router reads some 460 markers on the reloaded routing that the flow's own
+  # routing ended without (R17), and later iterations only moved them about.
   lappend arguments -droute_end_iter $::env(TOP_ECO_ROUTE_END_ITERATION)
   log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/$report \
     -output_maze $::env(RESULTS_DIR)/[file rootname $report]_maze.log {*}$arguments -verbose 1
 }
 
+# Legalise and reroute sized cells
 proc eco_route { resized } {
   set block [ord::get_db_block]
   set locations [dict create]
@@ -108,15 +81,16 @@ proc eco_route { resized } {
   }
 }
 
-# The markers that the router reads on the routed database as it came, with no change: the comparison for
-# the apply session's markers.
+# MARKERS SESSION
+# Router markers with no change
 if { $::env(ECO_PHASE) == "markers" } {
   eco_detailed_route 5_2_eco_reload_drc.rpt
   exit
 }
 
-# The sized cells are routed before any Vt swap, in their flavour as placed, so that the router meets only the
-# masters that routed the database; the Vt swaps follow.
+# APPLY SESSION
+# Sized cells are routed in the flavour they were placed in, and the Vt swaps follow. The router then
+# meets only the masters that routed the database.
 if { $::env(ECO_PHASE) == "apply" } {
   file delete -force $::env(RESULTS_DIR)/eco_routed_nets.txt
   set swaps {}
@@ -158,11 +132,12 @@ if { $::env(ECO_PHASE) == "apply" } {
   exit
 }
 
+# PLAN SESSION
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-# The platform leaves M8 and M9 without resistance (as in final_prepare.tcl).
+# M8 and M9 resistance, which the platform leaves out (as in final_prepare.tcl)
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
@@ -177,13 +152,15 @@ proc report_eco { label } {
   report_check_types -max_slew -violators -format end
 }
 
-# Extracted once and read for each corner, as in the final report.
+# EXTRACTION
+# No database is written after the extraction. It takes the router's patches off the wires in memory, and
+# a database written after it lost them (11,476 M2 minimum-area markers in R13).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 write_spef $spef
-# The estimate from placement makes the Steiner tree the repair's source for nets that it changes, and
-# clears the estimator's list of changed nets after edits made straight to the database (EST-0104).
+# Estimate from placement first. It clears the estimator's list of nets changed straight in the database
+# (EST-0104), and gives the nets that the repair changes a Steiner tree.
 proc read_extraction { } {
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
@@ -191,22 +168,22 @@ proc read_extraction { } {
   }
 }
 read_extraction
-# The port budgets follow the mean clock arrival at the registers, which the SDC measures when it is read:
-# read again on the extraction, and again once the clock trades below have moved the registers.
+# Read the SDC again whenever the clock arrivals move. Its port budgets follow the mean clock arrival at
+# the registers, which it measures when it is read.
 proc refresh_budgets { } {
   read_sdc $::env(TOP_SDC)
   set_propagated_clock [all_clocks]
 }
 refresh_budgets
 report_eco "Routed database, extracted"
+# Masters as routed
 set before_masters [dict create]
 foreach inst [$block getInsts] {
   dict set before_masters [$inst getName] [[$inst getMaster] getName]
 }
 
-
-# The cell list is read from DONT_USE_CELLS itself: the SL views were read before their library, so the tool
-# marks every SL cell dont-use (ORD-2056), and unset_dont_use does not take that back.
+# Dont-use is matched against DONT_USE_CELLS directly. The SL views were read before their LEF, so the
+# tool marks every SL cell dont-use (ORD-2056), and unset_dont_use does not take that back.
 proc twin_allowed { master } {
   if { $master == "NULL" || [llength [get_lib_cells -quiet [$master getName]]] == 0 } {
     return 0
@@ -220,7 +197,7 @@ proc twin_allowed { master } {
 }
 
 # SLEW
-# A driver over the flow's slew target (the cell limit less SLEW_MARGIN) takes the next faster flavour.
+# Target is the cell limit of 320 ps less SLEW_MARGIN
 set slew_limit [expr { 320.0 * (100 - $::env(SLEW_MARGIN)) / 100.0 }]
 set slew_swaps 0
 foreach inst [$block getInsts] {
@@ -253,11 +230,8 @@ puts "ECO: $slew_swaps drivers over [format %.0f $slew_limit] ps of slew made fa
 read_extraction
 
 # SETUP
-# The repair's own Vt move stops in the global router's callbacks on a routed database, so the swaps are made
-# here: on each path still under TOP_ECO_SETUP_MARGIN at the slow corner, the data cells go from R to L, and
-# from L to SL for combinational cells. Clock-tree cells keep their flavour, so that the skew stays as built.
-# A round whose swaps take hold under TOP_ECO_HOLD_MARGIN, or under the hold slack before the stage where
-# that is less, is taken back, and the stage stops there.
+# The Vt swaps are made here because the repair's own Vt move stops in the global router's callbacks on a
+# routed database. Clock-tree cells keep their flavour, so that the skew stays as built.
 proc data_cell { inst } {
   set master [$inst getMaster]
   if { [$master isBlock] || [$master getType] != "CORE" } {
@@ -288,19 +262,13 @@ proc faster_twin { inst } {
   return [expr { [twin_allowed $twin] ? $twin : "NULL" }]
 }
 
-# Margins and slacks in ps, the SDC's unit. Up to R16 the setup margin was given in ns here, so that the
-# repair took only failing paths.
+# Margins in ps, the SDC's unit. With the setup margin in ns (up to R16) the repair took only failing paths.
 set setup_margin $::env(TOP_ECO_SETUP_MARGIN)
 # PORT MARGINS
-# The SDC counts the port budgets from the register nearest the mean clock arrival. Here the partitions are
-# blocks, and the mean is the top's registers'; read flat, with the partitions' registers among them, another
-# register gives the reference (R17: output ports' required time 16.3 ps earlier, input ports' hold 23.1 ps
-# later at SS). Paths to output ports are repaired to TOP_ECO_PORT_SETUP_MARGIN and paths from input ports to
-# TOP_ECO_PORT_HOLD_MARGIN, so that both readings pass.
 set port_setup_margin $::env(TOP_ECO_PORT_SETUP_MARGIN)
 set port_hold_margin $::env(TOP_ECO_PORT_HOLD_MARGIN)
-# Each path's endpoint and cells are read as soon as it is found: a later search, or a swap that updates the
-# timing, frees the paths found.
+# Read each path's endpoint and cells at once. A later search, or a swap that updates the timing, frees
+# the paths found.
 proc path_cases { paths } {
   set cases {}
   foreach path $paths {
@@ -321,7 +289,7 @@ proc path_cases { paths } {
   return $cases
 }
 
-# Paths under the setup margin, and paths to output ports under the port margin: {endpoint cells drivers}.
+# Setup and output port cases
 proc setup_cases { count } {
   global setup_margin port_setup_margin
   set cases [path_cases [find_timing_paths -path_delay max -sort_by_slack -group_path_count $count \
@@ -329,6 +297,7 @@ proc setup_cases { count } {
   return [concat $cases [path_cases [find_timing_paths -path_delay max -to [all_outputs] -sort_by_slack \
     -group_path_count $count -endpoint_path_count 1 -slack_max $port_setup_margin]]]
 }
+# Hold floor and Vt repair
 set hold_floor [expr { min($::env(TOP_ECO_HOLD_MARGIN), [sta::time_sta_ui [sta::worst_slack_cmd min]]) }]
 set vt_swaps 0
 proc vt_repair { } {
@@ -375,23 +344,11 @@ vt_repair
 report_eco "After the Vt repair"
 
 # PARTITION CLOCKS
-# The partitions' clock pins read 12 to 62 ps earlier on the routed top than on the global routes that set
-# them (R13), and not by the same amount, so the skew across the hierarchy missed its limit. Each partition's
-# buffers above its clock pin are traded here between SL, L and R, towards the top's latest register less
-# TOP_SKEW_LIMIT, TOP_BANK_CLOCK_SPREAD's early part and TOP_SKEW_MARGIN: one swap a round, the one that most
-# lowers the partitions' summed squared errors plus TOP_ECO_SPAN_WEIGHT times the square of the span of all
-# registers over the limit less the margin, as long as hold keeps its floor and the worst setup slack does not
-# fall. Without that guard, R13's partitions 3 and 7 came 21 ps later, which brought the skew from 129 to
-# about 108 ps but took setup from -38.4 to -59.8 ps on their plane_busy paths.
 proc bank_pin_arrival { inst } {
   return [get_property [get_pins "[$inst getName]/core_clk"] arrival_max_rise]
 }
 
-# Buffers above a partition's clock pin whose branch feeds partitions, and at most TOP_ECO_BRANCH_REGISTERS of
-# the top's registers, nearest first: a swap in one of them moves every partition and register below it. The
-# chain above R16's partition 1 also fed a chain of delay buffers to top registers, so that none of its buffers
-# could be traded and the partition stayed 19.4 ps over the target. The top registers below a candidate are
-# read with the partitions where the span of the arrivals is measured.
+# Partition and register sinks of a clock branch
 proc partition_branch { net } {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -424,6 +381,8 @@ proc partition_branch { net } {
   return $sinks
 }
 
+# A candidate's branch may also clock up to TOP_ECO_BRANCH_REGISTERS top registers. Without that, no
+# buffer above partition 1 could be traded and it stayed 19.4 ps over the target (R16).
 proc bank_buffers { inst } {
   set buffers {}
   set net [[$inst findITerm core_clk] getNet]
@@ -444,7 +403,7 @@ proc bank_buffers { inst } {
   return $buffers
 }
 
-# The latest register of the top: the apb_clk registers run some 500 ps earlier and do not reach it.
+# Latest top register. The apb_clk registers run some 500 ps earlier and do not reach it.
 proc top_latest_register { } {
   set latest -1e9
   foreach inst [[ord::get_db_block] getInsts] {
@@ -456,11 +415,6 @@ proc top_latest_register { } {
 }
 
 # LATEST TOP REGISTERS
-# The top's latest registers set the far end of the skew across the hierarchy (R13: 13 of a port's response
-# registers at 830 to 833.5 ps flat, behind one clock gate, with the next group at 826 ps). A clock buffer
-# whose whole subtree holds top registers within TOP_ECO_LATE_WINDOW of the latest takes its next faster
-# flavour, one a round, the one that most lowers the latest arrival, as long as hold and the worst setup
-# slack keep their floors. The partitions' trades below then aim at the new latest register.
 proc clock_subtree_registers { net } {
   set registers {}
   foreach iterm [$net getITerms] {
@@ -546,6 +500,7 @@ proc clock_faster_twin { master } {
   return [expr { [twin_allowed $twin] ? $twin : "NULL" }]
 }
 
+# Late trades, one buffer a round
 set late_window $::env(TOP_ECO_LATE_WINDOW)
 set late_swaps 0
 set setup_floor [expr { [sta::time_sta_ui [sta::worst_slack_cmd max]] - 0.5 }]
@@ -581,6 +536,9 @@ for { set round 0 } { $round < 12 } { incr round } {
 }
 puts [format "ECO: %d swaps above the latest top registers, now up to %.1f ps" $late_swaps $latest]
 
+# Partition trades
+# A trade must keep hold at its floor and must not lower the worst setup slack. Without that guard,
+# R13's partitions 3 and 7 came 21 ps later and setup fell from -38.4 to -59.8 ps on their plane_busy paths.
 lassign $::env(TOP_BANK_CLOCK_SPREAD) bank_early bank_late
 set latest [top_latest_register]
 set target [expr { $latest - ($::env(TOP_SKEW_LIMIT) - $bank_early - $::env(TOP_SKEW_MARGIN)) }]
@@ -602,11 +560,9 @@ proc bank_errors { banks target } {
   }
   return $errors
 }
-# The limit binds the span from the earliest registers, a partition's or the top's, to the latest, not the
-# squared errors: R16's partition 1 stayed 19.4 ps over the target, where each swap above it moved a partition
-# at the target as well, and the skew read flat was 107.0 ps. The span over the limit less the margin counts
-# its square ten times over the squared errors.
-# The top registers below the candidates are read at each trial; the others stay where they are.
+# The cost also weighs the span excess, because the limit binds the span of all registers and not the
+# partitions' errors.
+# Top registers below the candidates
 set moved_registers [dict create]
 dict for {name entry} $candidates {
   foreach pin [lindex $entry 1] {
@@ -655,7 +611,7 @@ proc error_cost { errors } {
   return [expr { $cost + $::env(TOP_ECO_SPAN_WEIGHT) * $excess * $excess }]
 }
 set setup_floor [expr { [sta::time_sta_ui [sta::worst_slack_cmd max]] - 0.5 }]
-# Hold may not fall under the margin, or under what the trades have reached where that is less.
+# Hold floor rises with the trades, up to TOP_ECO_HOLD_MARGIN
 set trade_hold_floor $hold_floor
 set start [bank_errors $banks $target]
 set cost [error_cost $start]
@@ -700,18 +656,15 @@ puts "ECO: $bank_swaps swaps in the partitions' chains"
 refresh_budgets
 report_eco "After the partition clocks"
 
-# The trades may take paths into the partitions' neighbours under the margin again: one more Vt repair.
+# Second Vt repair after the trades
 vt_repair
 report_eco "After the second Vt repair"
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format end
 report_checks -path_delay max -digits 1 -fields {slew cap fanout}
 
 # SIZING
-# Paths still under the setup margin after the Vt repair take other drives: on each, the data cell whose
-# other drive strength of the same function and flavour most raises the endpoint's slack, one cell a path a
-# round, as long as hold keeps its floor and neither the worst setup slack nor the total negative slack
-# falls. A sized cell has another width, so the apply session legalises it among fixed neighbours and routes
-# its nets again (R16: scan_in[123] reached partition 5 over 23 fF behind a BUFx3 at SL, 91 ps of slew).
+# A sized cell changes width, so the apply session legalises it among fixed neighbours and routes its
+# nets again.
 proc drive_family { master } {
   if { ![regexp {^(.+)x(p?[0-9]+(p[0-9]+)?f?)_ASAP7_75t_(SL|L|R)$} [$master getName] -> base drive - vt] } {
     return {}
@@ -790,12 +743,9 @@ proc size_repair { } {
 size_repair
 
 # PORT HOLD
-# A path from an input port under TOP_ECO_PORT_HOLD_MARGIN at the slow corner, where the flat reading moves the
-# reference (R17: -13.9 ps flat at SS, +9.2 ps in sign-off; both readings passed at FF), takes a slower cell
-# in place of the first data cell after the port: a smaller drive of the same function, or the same cell in a
-# slower flavour. Of the candidates that keep the setup slack through the cell at TOP_ECO_PORT_SETUP_MARGIN (or
-# where it stood, if lower), the slew of the driver and its loads within the slew target and no new
-# capacitance violation, the one that just reaches the margin is taken, else the one that comes nearest.
+# Input port hold is repaired at the slow corner, where the flat reading moves the reference (in R17,
+# -13.9 ps flat at SS against +9.2 ps in sign-off). Of the slower cells that keep setup, slew and load,
+# the one that just reaches the margin is taken, else the nearest.
 proc drive_strength { master } {
   if { ![regexp {x(p?)([0-9]+)(p([0-9]+))?f?_ASAP7} [$master getName] -> fraction whole - decimals] } {
     return 0
@@ -936,17 +886,14 @@ proc port_hold_repair { } {
   puts "ECO: [dict size $sized] cells slowed on input ports' hold paths"
 }
 port_hold_repair
-# The sized cells' nets read their extraction again, with the new pins' loads.
+# Extraction read again for the new pin loads
 read_extraction
 refresh_budgets
 report_eco "After the sizing"
 
 # PARTITION PIN HOLD
-# The partitions' views read hold at their input pins better than flat timing of both netlists does (R18: +1.8
-# ps at FF into partition 3's rst_n, +0.1 ps flat). A path into a partition pin under
-# TOP_ECO_PARTITION_HOLD_MARGIN at the fast corner takes a slower cell in place of one of its data cells, as
-# the port hold step does, nearest the pin first. Flops keep their cells: after a flop's swap the session read
-# the worst setup slack as -1,684 ps, although a session with that swap alone read it unchanged.
+# Flops keep their cells here. After a flop's swap the session read the worst setup slack as -1,684 ps,
+# although a session with that swap alone read it unchanged.
 proc fast_hold_slack { startpoint endpoint } {
   set paths [find_timing_paths -path_delay min -corner fast -from $startpoint -to $endpoint]
   return [expr { [llength $paths] ? [get_property [lindex $paths 0] slack] : -1e9 }]
@@ -1042,7 +989,7 @@ puts "Ports: setup to output ports and hold from input ports"
 report_checks -path_delay max -to [all_outputs] -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay min -corner slow -from [all_inputs -no_clocks] -group_path_count 5 -endpoint_path_count 1 -format end
 
-# The swaps, for the apply session.
+# Swap list for the apply session
 set stream [open $swap_file w]
 set swaps 0
 foreach inst [$block getInsts] {
