@@ -1,22 +1,7 @@
 # CHECK ARCS OF THE TIMING VIEW
-# write_timing_model gives each input one scalar setup and hold constraint, timed at the transition that the
-# session puts on the port, and it leaves set_timing_derate out (a view written with the derates and one
-# written without them are the same file). At the top, the partitions' inputs arrive with transitions of
-# 20 to 330 ps at the slow corner, and sign-off derates the view's delay arcs but not its check arcs. A
-# scalar constraint would then miss both the slower first stage inside the partition and the 5% (10% on the
-# SRAMs) on the partition's own data and clock paths, which flat timing counts.
-#
-# This step replaces each setup (recovery) and hold (removal) constraint of an input by a table over the
-# constrained pin's transition (VIEW_CHECK_SLEWS, ps). Each input is put at a plain input delay of 0
-# against the clock that its check arcs name (related_pin), with no driver, and the worst slack through
-# each input and data edge is read at each transition with the SDC's derates, and once more at 0 ps with
-# every derate at 1.0, which are the conditions of write_timing_model's scalar. Each entry is the scalar
-# plus the slack that the derates and the transition take away. For each clock, the scalar plus that last
-# slack is the same for every setup arc (the period less the setup uncertainty) and for every hold arc (less
-# the hold uncertainty), and the step stops if it is not, if an input has check arcs to two clocks, if an
-# arc has no path, or if a table is not scalar. The inputs named in keep_scalar, whose paths the SDC bounds
-# by set_max_delay from the port rather than by an input delay against a clock (asynchronous resets), keep
-# write_timing_model's scalars; the step stops if one of them has no check arc.
+# write_timing_model gives each input a scalar setup and hold constraint without the derates, and sign-off
+# derates the view's delay arcs but not its check arcs. Each check arc of an input becomes a table over the
+# constrained pin's transition, with the SDC's derates in it.
 
 set ::view_check_slews { 5 10 20 40 80 160 320 640 }
 set ::view_check_properties { slack_max_rise slack_max_fall slack_min_rise slack_min_fall }
@@ -71,6 +56,8 @@ proc view_check_clocks { lines keep_scalar } {
   return $clocks
 }
 
+# Inputs in keep_scalar keep write_timing_model's scalars. The SDC bounds them by set_max_delay from the
+# port (asynchronous resets), not by an input delay against a clock.
 proc tabulate_view_checks { lib_file report_file { keep_scalar {} } } {
   set in [open $lib_file]
   set lines [split [read $in] "\n"]
@@ -88,6 +75,7 @@ proc tabulate_view_checks { lib_file report_file { keep_scalar {} } } {
     set_input_transition $slew $ports
     dict set derated $slew [view_check_slacks $ports]
   }
+  # write_timing_model's own conditions, no derates and no transition
   unset_timing_derate
   set_input_transition 0 $ports
   set plain [view_check_slacks $ports]

@@ -88,17 +88,15 @@ export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L A Y
 # detailed routing at the spine centre raised slews up to 36% over the repair target of a 20% margin.
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
-# Buffers from port buffering and repair join the supply nets only after a global_connect.
-# The ports, arbiters and crossbars gather at the spine centre. At a density of 0.60 they filled 20 by 10 um
-# windows there to 62% after routing, and the router left its markers in them (R11, R12). At 0.35 they
-# spread to about 40% at global routing, with the spine's two ends still nearly empty.
+# Low density, because the ports, arbiters and crossbars gather at the spine centre. At 0.60 they filled it
+# to 62% after routing, and the router left its markers there (R11, R12).
 export PLACE_DENSITY = 0.35
 export POST_RESIZE_TCL = $(TOP_FLOW)/repair_place.tcl
+# Buffers from port buffering and repair join the supply nets only after a global_connect.
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/connect_supplies.tcl
 
 # CLOCK TREE
-# The partitions' clock pins stay on the tree. POST_CTS_TCL balances them and the top's registers after the
-# tree is built, regroups the scan chains by clock leaf and then repairs timing.
+# Timing repair waits for POST_CTS_TCL, which first balances the partitions' clock pins and the top's registers.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
@@ -109,19 +107,15 @@ export TOP_CLOCK_LEAF_SPAN = 40
 # Median latency from the partition's clock pin to its registers at the slow corner, read flat with both
 # levels' extracted parasitics (269 to 270 ps in all eight partitions).
 export TOP_BANK_CLOCK_LATENCY = 270
-# The partitions' registers run 15 ps ahead of the top's. Their status outputs (plane_busy) cross the spine
-# into the ports' logic and are the longest paths out of a partition, while the paths into a partition keep
-# more slack. The partitions' own registers spread from 52 ps before to 31 ps after their median, and the
-# top's from about 20 ps before to 10 ps after its target, so a larger advance breaks the 100 ps skew limit.
+# The partitions' registers run 15 ps ahead of the top's to favour their plane_busy outputs, which are the
+# longest paths out of a partition. A larger advance breaks the 100 ps skew limit.
 export TOP_BANK_CLOCK_ADVANCE = 15
-# Delay of one tree buffer in a chain at the slow corner, and the small buffer of the chains with its delay,
-# both taken at the top of their range, so that a chain comes out short rather than long.
+# Chain buffer delays at the slow corner, taken at the top of their range so that a chain comes out short.
 export TOP_CLOCK_DELAY_STEP = 18
 export TOP_CLOCK_SMALL_DELAY = BUFx2_ASAP7_75t_L 24
 export TOP_CTS_HOLD_REPAIR = 1
-# Clock gates whose enable has less setup slack than this after the balance, at the slow corner with placement
-# parasitics, get their branch's chain in front of them (post_cts.tcl). Those estimates read about 45 ps
-# worse than sign-off in R12.
+# Clock gates whose enable has less setup slack than this after the balance get their branch's chain in front
+# of them. The placement estimate read about 45 ps worse than sign-off (R12).
 export TOP_GATE_SETUP_MARGIN = 40
 
 # ROUTING
@@ -132,10 +126,9 @@ export MAX_ROUTING_LAYER = M7
 export ENABLE_RESISTANCE_AWARE = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_repair.tcl
-# The partitions' clock pins are set again on the global routes, and the stage's repair runs after that,
-# in the same hook. The partition's registers spread from 52 ps before to 31 ps after their median (read flat,
-# R12); the skew limit is the specification's 100 ps, and the margin covers the step from global routes to
-# extraction. A small buffer in front of a partition's clock pin added 37 ps on the global routes.
+# The stage's repair runs in POST_GLOBAL_ROUTE_TCL, after the partitions' clock pins are set again there.
+# Partition register spread in ps, read flat in R12. The skew margin covers the step from global routes to
+# extraction, and one small buffer at a partition's clock pin added 37 ps on the global routes.
 export SKIP_INCREMENTAL_REPAIR = 1
 export TOP_BANK_CLOCK_SPREAD = 52 31
 export TOP_SKEW_LIMIT = 100
@@ -144,34 +137,30 @@ export TOP_BANK_PIN_STEP = 36
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_access.tcl
 export TOP_PIN_EDGE_BAND = 0.8
 export TOP_DIE_EDGE_BAND = 1.2
-# R13's router stood at 26 markers after its seventh and eighth passes, all on the M7 straps' via stacks at the
-# spine centre, and its first stubborn-tiles pass (the ninth) cleared them in 12 minutes (R14). The router stops
-# as soon as no marker is left.
+# In R13 the router stood at 26 markers on the M7 via stacks at the spine centre after eight passes. The ninth,
+# its first on stubborn tiles, cleared them (R14), and the router stops once no marker is left.
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # ECO ON THE ROUTED DATABASE
-# eco.tcl (top.mk, top-eco) swaps cells' Vt on the routed database, on its own extraction: drivers over the
-# flow's slew target, then data cells on paths under the setup margin, as long as hold keeps its margin (ps).
+# Setup and hold margins (ps)
 export TOP_ECO_SETUP_MARGIN = 10
 export TOP_ECO_HOLD_MARGIN = 5
-# Port paths (ps): setup to output ports, and hold from input ports at the slow corner. The SDC counts port
-# budgets from the register nearest the mean clock arrival, which at the top leaves the partitions' registers
-# out; read flat, with them, the reference moved the outputs' required time 16.3 ps earlier and the inputs'
-# hold 23.1 ps later at SS (R17), so these margins cover both readings.
+# Port margins (ps), setup to output ports and hold from input ports at the slow corner. Flat timing moved
+# the budgets' reference register by 16.3 ps for output setup and 23.1 ps for input hold at SS (R17), so
+# these margins cover both readings.
 export TOP_ECO_PORT_SETUP_MARGIN = 30
 export TOP_ECO_PORT_HOLD_MARGIN = 30
-# Hold into the partitions' pins at the fast corner (ps). Their views read it better than flat timing of both
-# netlists does, by 1.7 ps on R18's worst path, where sign-off read +1.8 ps and flat timing +0.1 ps.
+# Hold into the partitions' pins at the fast corner (ps). Their views read it 1.7 ps better than flat timing
+# on R18's worst path.
 export TOP_ECO_PARTITION_HOLD_MARGIN = 8
 # Clock buffers above the top's latest registers are made faster where every register below them lies within
 # this window of the latest (ps), so that no earlier register moves further from the others.
 export TOP_ECO_LATE_WINDOW = 15
-# The partitions' clock trades weigh the span of all registers over TOP_SKEW_LIMIT less TOP_SKEW_MARGIN this
-# many times over their squared distances from the target, and may trade a buffer whose branch also clocks up
-# to TOP_ECO_BRANCH_REGISTERS of the top's registers (62 above partition 1 in R17).
+# Weight of the span excess against the squared errors in the partition clock trades, and the most top
+# registers that a traded branch may clock (62 above partition 1 in R17).
 export TOP_ECO_SPAN_WEIGHT = 10
 export TOP_ECO_BRANCH_REGISTERS = 64
-# The sized cells' nets are routed in the detailed router's iterations 0 and 1 (eco.tcl).
+# Router iterations for the sized cells' nets
 export TOP_ECO_ROUTE_END_ITERATION = 1
 
 # FINISH

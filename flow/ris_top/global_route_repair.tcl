@@ -1,12 +1,6 @@
 # PARTITION CLOCKS ON THE GLOBAL ROUTES
-# The tree is balanced on placement estimates, and the routed tree put the partitions 25 to 57 ps further
-# ahead of the top's registers than those estimates did (R12), against a skew window of about 16 ps each
-# side. The global routes give the arrivals within a few picoseconds of the routed ones, so each partition's
-# clock pin is set again here, before the stage's repair: small buffers go in front of the pin, each worth about
-# TOP_BANK_PIN_STEP, and the Vt of the buffers that drive only that pin is then traded for the last picoseconds.
-# A partition's registers count as its clock pin plus TOP_BANK_CLOCK_LATENCY. Their median is set so that
-# its earliest registers (TOP_BANK_CLOCK_SPREAD before it) stay within the skew limit, less a margin, of the
-# top's latest register, which keeps the partitions' outputs as early as the limit allows.
+# The routed tree put the partitions 25 to 57 ps further ahead than the placement estimates did (R12). Their
+# clock pins are set again here, because the global routes give arrivals within a few picoseconds of routing.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign $::env(TOP_CLOCK_SMALL_DELAY) small_buffer small_step
@@ -64,6 +58,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Partition register median target
 proc bank_target { } {
   upvar 1 skew_limit limit skew_margin margin bank_early early bank_late late
   set arrivals [lsort -real [clock_registers [[ord::get_db_block] findNet core_clk]]]
@@ -81,6 +76,7 @@ proc bank_target { } {
 estimate_parasitics -global_routing
 set target [bank_target]
 set added 0
+# Small buffers in front of each clock pin
 foreach inst $banks {
   set median [expr { [bank_pin_arrival $inst] + $::env(TOP_BANK_CLOCK_LATENCY) }]
   set count [expr { max(0, int(floor(($target - $median) / $::env(TOP_BANK_PIN_STEP)))) }]
@@ -101,10 +97,9 @@ if { $added > 0 } {
   global_route -end_incremental -resistance_aware
 }
 
-# Vt trades. Each buffer of a partition's own chain (up to the four nearest its pin) is tried in each of its
-# Vt twins (SL, L, R: the same footprint), the same position in every partition at once, since the chains
-# are disjoint. The timer needs the parasitics estimated again after each swap to read it right. Each
-# partition then takes the combination whose summed changes come closest to its target.
+# VT TRADES
+# One chain position is swapped in every partition at once, since the chains are disjoint. The parasitics
+# must be estimated again after each swap for the timer to read it right.
 proc vt_variants { master } {
   set base [regsub {_(SL|L|R)$} [$master getName] ""]
   set variants {}
@@ -206,8 +201,7 @@ foreach inst $banks median $start {
 puts "Vt trades in the partitions' chains: $traded"
 
 # REPAIR
-# The stage's own repair is skipped (SKIP_INCREMENTAL_REPAIR), so that it runs on the partitions' new
-# arrivals. As in the stage.
+# The stage's own repair, run here on the partitions' new arrivals (SKIP_INCREMENTAL_REPAIR)
 repair_design_helper
 global_route -start_incremental
 detailed_placement
@@ -219,9 +213,8 @@ detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
 # SLEW REPAIR ON THE REROUTED GUIDES
-# The stage repairs and then reroutes the changed nets without timing them again. In the first full pass
-# that left long nets with slews over 1 ns, and scan_mode, which the flow constraints hold constant, was
-# never repaired at all. One more repair of slew and load runs on the final guides, with the case lifted.
+# The stage reroutes the repaired nets without timing them again, which left slews over 1 ns in the first
+# full pass. The case on scan_mode is lifted for this repair, because with it the net was never repaired.
 proc report_guides { label } {
   estimate_parasitics -global_routing
   puts "$label"

@@ -1,9 +1,6 @@
 # LONG CLOCK LEAVES
-# The tree builder closes a branch once it holds 15 sinks, however far apart they lie, and along the top's
-# long spine that left leaf nets over 250 um wide with clock-pin slews near 300 ps. Each such leaf gets one
-# buffer for every group of its register, gate and partition pins that fits in a window of TOP_CLOCK_LEAF_SPAN,
-# and so does a leaf whose driver stands further than that from a sink.
-# Buffers of the tree itself stay where the builder put them.
+# The tree builder closes a branch at 15 sinks however far apart they lie, which left leaves over 250 um wide
+# on the spine. Buffers of the tree itself stay where the builder put them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set span [expr { round($::env(TOP_CLOCK_LEAF_SPAN) * $dbu) }]
@@ -70,10 +67,8 @@ puts "Split $leaves long clock leaves into $groups groups"
 detailed_placement
 
 # SMALL DELAY CHAINS
-# The tree builder balances its branches with chains of its root buffer. Each of those takes about 8 uW
-# at the typical corner whether its branch is gated or not, and in idle the chains drew half of the top's
-# standard-cell power. In each chain, the buffers that only drive the next one become small buffers, and
-# enough of them are taken out that the chain keeps about its delay.
+# The builder's chains of its root buffer drew half of the top's idle standard-cell power, about 8 uW each.
+# Inner buffers become small ones, and enough are taken out that each chain keeps about its delay.
 lassign $::env(TOP_CLOCK_SMALL_DELAY) small_buffer small_step
 set small_master [[ord::get_db] findMaster $small_buffer]
 
@@ -164,14 +159,8 @@ puts "Removed $dummies dummy loads"
 detailed_placement
 
 # BALANCE ACROSS THE HIERARCHY
-# The tree builder balances every partition by one insertion delay from its view and clusters the clock gates
-# coarsely, so that the top's leaves spread over about 115 ps and the partitions' registers arrive up to 120 ps
-# ahead of the top's. Each core_clk register is brought up to the latest register arrival at the slow corner,
-# and each partition's clock pin up to that arrival less the partition's own register latency and an advance.
-# A chain of tree buffers goes onto the highest net whose whole subtree is early by at least one buffer delay.
-# Chains below the clock gates alone would stop in idle, but they left the gates' own clock pins up to 250 ps
-# ahead of their registers, and the gates' enables from the partitions and the ports then missed setup by
-# up to 180 ps.
+# A chain goes onto the highest net whose whole subtree is early. Chains below the clock gates alone left
+# the gates' clock pins up to 250 ps ahead of their registers, and the enables missed setup by up to 180 ps.
 set_wire_rc -clock -layer $::env(TOP_CLOCK_WIRE_LAYER)
 set ::clock_tree_built 1
 read_sdc $::env(CTS_SDC)
@@ -232,7 +221,7 @@ proc collect_arrivals { net } {
   return $arrivals
 }
 
-# The smallest lag below each net.
+# Smallest lag below each net
 proc measure_lag { net target } {
   set lag 1e30
   foreach sink [clock_sinks $net] {
@@ -359,12 +348,10 @@ set ::clock_root $clock_root
 balance_passes
 
 # CLOCK GATES LIFTED
-# Where a clock gate's branch is early as a whole, the chain that evens it out may stand below the gate, or the
-# tree builder's own delay buffers do, and the gate's clock pin then runs ahead of its registers by that much.
-# Its enable loses as much of its setup window (R12: 243 ps on a port's response gate, the worst path of the
-# top). Each gate whose enable has less setup slack than TOP_GATE_SETUP_MARGIN after the balance is lifted:
-# the balance is taken out and done again, with the chain of a lifted gate's branch in front of the gate.
-# The chains of the other gates stay below them, where they stop in idle.
+# A chain below a clock gate puts its clock pin ahead of its registers and takes as much from the enable's
+# setup (243 ps on a port's response gate in R12). Gates under TOP_GATE_SETUP_MARGIN get their branch's chain
+# in front of them instead, and the balance is done again. The other chains stay below their gates, where
+# they stop in idle.
 array unset ::lift_gate
 estimate_parasitics -placement
 foreach inst [$block getInsts] {
@@ -425,10 +412,8 @@ foreach inst [$block getInsts] {
 }
 
 # SCAN ORDER BY CLOCK LEAF
-# The chains were stitched by place before the tree existed, so most links joined flops on different
-# branches, whose clocks part near the root and carry the tree's on-chip variation into the hold check.
-# Each chain keeps its ports and its flops, which are regrouped here so that the flops of one leaf net
-# follow each other. Groups keep the order of their first flop along the old chain.
+# A link between clock branches carries the tree's on-chip variation into its hold check, so each chain's
+# flops are regrouped by leaf net. Groups keep the order of their first flop along the old chain.
 proc scan_input_on { net depth } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -539,8 +524,8 @@ close $report
 puts "Scan chains regrouped by clock leaf: $leaf_links of $links links within one leaf"
 
 # TIMING REPAIR
-# As in the partition's hook, on the top's clock wire rate. Nearly every scan link (QN straight to SI)
-# misses the hold margin at the fast corner and takes a buffer, more than the default ceiling of 20%.
+# Nearly every scan link (QN straight to SI) takes a hold buffer at the fast corner, more than the default
+# ceiling of 20%.
 estimate_parasitics -placement
 puts "Clock tree before repair"
 report_clock_skew -setup -digits 1

@@ -68,8 +68,7 @@ $(TOP_WORK)/ris_top_routed.png: $(TOP_RESULTS_DIR)/6_final.gds $(TOP_PROJECT)/fl
 	$(PYTHON_EXE) $(TOP_PROJECT)/flow/common/gds_image.py $< $@
 
 # ECO ON THE ROUTED DATABASE
-# The routed database is repaired on its own extraction in the variant eco (eco.tcl), by Vt swaps alone, and
-# that variant then finishes as the main flow does. Sign-off and the final checks read it.
+# Sign-off and the final checks read the eco variant, which finishes as the main flow does.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ris_top/$(TOP_ECO_VARIANT)
 TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/ris_top/$(TOP_ECO_VARIANT)
 TOP_ECO_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk \
@@ -87,8 +86,7 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS_DIR)/5_2_route.odb $(TOP_RESULTS_D
 	$(TOP_ECO_ORFS) do-gds
 	$(MAKE) -f $(TOP_FLOW_DIR)/top.mk top-gds-check TOP_VARIANT=$(TOP_ECO_VARIANT)
 
-# The router's markers after the ECO's routing of its sized cells, against a plain reload of the routed
-# database (scripts/eco_markers.py). With no sized cell, nothing was routed again.
+# ECO marker comparison
 .PHONY: top-eco-markers
 top-eco-markers: $(TOP_ECO_REPORTS)/eco_markers.txt
 $(TOP_ECO_REPORTS)/eco_markers.txt: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_PROJECT)/scripts/eco_markers.py
