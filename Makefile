@@ -114,13 +114,13 @@ top-build: bank-build
 # The command ends with status 0 on SIGNOFF OPEN as well, so the verdict line is kept too.
 signoff-bank: bank-build
 	mkdir -p $(SIGNOFF_STATUS) $(SIGNOFF_LOGS)
-	$(SIGNOFF) run signoff/ris_bank.toml -j $(SIGNOFF_FULL_CORES) > $(SIGNOFF_LOGS)/ris_bank.log 2>&1; \
+	$(SIGNOFF) run signoff/ris_bank.toml -j $(SIGNOFF_FULL_CORES) --record > $(SIGNOFF_LOGS)/ris_bank.log 2>&1; \
 	  echo "signoff ris_bank $$?" > $(SIGNOFF_STATUS)/ris_bank; cat $(SIGNOFF_LOGS)/ris_bank.log
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/ris_bank.log; echo "verdict ris_bank $$?" > $(SIGNOFF_STATUS)/ris_bank_verdict
 
 signoff-top: top-build signoff-bank
 	mkdir -p $(SIGNOFF_STATUS) $(SIGNOFF_LOGS)
-	$(SIGNOFF) run signoff/ris_top.toml -j $(SIGNOFF_FULL_CORES) > $(SIGNOFF_LOGS)/ris_top.log 2>&1; \
+	$(SIGNOFF) run signoff/ris_top.toml -j $(SIGNOFF_FULL_CORES) --record > $(SIGNOFF_LOGS)/ris_top.log 2>&1; \
 	  echo "signoff ris_top $$?" > $(SIGNOFF_STATUS)/ris_top; cat $(SIGNOFF_LOGS)/ris_top.log
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/ris_top.log; echo "verdict ris_top $$?" > $(SIGNOFF_STATUS)/ris_top_verdict
 
@@ -129,10 +129,14 @@ signoff-checks: signoff-top
 	$(CHECKS_MAKE) -k own-checks-cases; echo "own check cases $$?" > $(SIGNOFF_STATUS)/own_check_cases
 
 # HAND-OFF
-# Each level's GDS, netlist, extraction (the kit's one RC corner), LEF and Liberty views, SDCs by mode,
-# the views' check tables, scan chain order, cell-list audit and idle-to-full power figures, with a list of checksums.
-# The power figures are those of the last own checks, so this target follows make signoff.
+# Each level's GDS, netlist, extraction, LEF and Liberty views, SDCs by mode, the views' check tables,
+# scan chain order, cell-list audit and idle-to-full power figures, with a manifest of checksums.
+# It takes the signed-off build as it stands and rebuilds nothing, since the flow's GDS merge always reruns and
+# would give the partition a GDS that differs from the signed-off one in its date stamps.
 HANDOFF = build/handoff
+HANDOFF_RUN ?= unnamed
+HANDOFF_NEEDS = $(BANK_RESULTS_FINAL)/6_final.gds $(TOP_RESULTS_FINAL)/6_final.gds $(SIGNOFF_STATUS)/own_checks \
+  build/checks/power/ris_bank_power.log build/checks/power/ris_top_power.log
 
 define handoff_level
 	mkdir -p $(HANDOFF)/$(1)
@@ -148,10 +152,17 @@ define handoff_level
 endef
 
 .PHONY: handoff
-handoff: top-build
+handoff:
+	@for file in $(HANDOFF_NEEDS); do test -s $$file || { echo "handoff: $$file is missing, so run make signoff first"; exit 1; }; done
 	$(TOP_MAKE) top-views TOP_CORES=4
 	rm -rf $(HANDOFF)
 	$(call handoff_level,ris_bank,$(BANK_RESULTS_FINAL),build/ris_bank/views,,build/ris_bank/reports/asap7/ris_bank/base)
 	$(call handoff_level,ris_top,$(TOP_RESULTS_FINAL),build/ris_top/views,BLOCKS=ris_bank,build/ris_top/reports/asap7/ris_top/eco)
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	{ echo "design ris_top with eight ris_bank partitions"; \
+	  echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!runs/signoff.csv' || echo ' with uncommitted changes')"; \
+	  echo "run $(HANDOFF_RUN)"; \
+	  echo "extraction one set of RC rules serves the slow, typical and fast corners, so each level has one SPEF"; \
+	  cat $(SIGNOFF_STATUS)/*; \
+	  echo; cd $(HANDOFF) && find . -type f ! -name 'MANIFEST*' | sort | xargs sha256sum; } > $(HANDOFF)/MANIFEST.tmp
+	mv $(HANDOFF)/MANIFEST.tmp $(HANDOFF)/MANIFEST
 	cat $(HANDOFF)/*/*_power.txt

@@ -309,6 +309,50 @@ The top gates its queue, crossbar and response registers by their valid bits, wi
 Full-load standard-cell power is small because only one bank filters at a time, so the idle target of 15% of full load leaves little room for ungated flops, clock trunks and leakage.
 The aim is at least 95% of flops behind gates.
 
+Clock budget
+~~~~~~~~~~~~
+
+The budget below is measured flat on run R25, with both levels' extraction, propagated clocks and the 5% derate on the late arrivals.
+Partition pins are read at the input of each partition's root buffer (``u_bankN/clkbuf_0_core_clk/A``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - SS (ps)
+     - FF (ps)
+   * - ``core_clk`` pin to the eight partition pins
+     - 469.1 to 479.8 (spread 10.7)
+     - 286.5 to 322.2 (spread 35.7)
+   * - Partition pin to its registers, median
+     - 264.3 to 267.3
+     - 158.2 to 159.4
+   * - Spread of one partition's registers
+     - 83.6 (212 to 299 from its pin)
+     - 55.0 (126 to 183 from its pin)
+   * - Partition pin to its SRAM clock pins, median
+     - 156.7 to 159.8
+     - 99.0 to 100.1
+   * - ``core_clk`` pin to the top's registers
+     - 731.3 to 772.0 (spread 40.7)
+     - 428.4 to 463.4 (spread 35.0)
+   * - ``core_clk`` pin to every register of both levels
+     - 681.6 to 775.3 (skew 93.7)
+     - 413.7 to 503.6 (skew 89.9)
+
+The eight partitions agree to within 3 ps in their own trees, so the skew across the hierarchy at SS is mostly one partition's own spread (83.6 of 93.7 ps), and the top's registers lie inside it.
+The late derate stretches the whole spread, which adds 4.5 ps at SS and 4.3 ps at FF to the skew.
+
+The paths that cross the hierarchy part from each other close to the root (``clkbuf_0_core_clk`` or the first wire buffer after it), so nearly the whole tree is uncommon.
+The uncommon clock delay of a launch and a capture together is about 1,100 ps at SS and 650 ps at FF, and the derate on it costs 54 to 58 ps of hold at SS and 31 to 34 ps at FF, after 9 to 26 ps of common-path credit.
+The worst such path at FF (``u_bank5`` read data into the response register of port 2) keeps 5.5 ps of hold, against 41.7 ps without the derate.
+
+At FF the corner partitions (0, 3, 4 and 7) arrive 20 to 35 ps after the middle ones, because their branches carry 107 to 122 ps of wire against 72 to 80 ps with one buffer stage fewer.
+The balance was struck at SS with cell delay, which shrinks at FF while wire delay does not.
+Without the corner partitions the skew at FF would be 60.2 ps.
+SS sets the skew limit, however, and has no cheap cause: the longest wire in the corner branches (about 52 ps at partitions 4 and 7) moves it by 3 ps at most.
+We therefore leave the tree as built.
+
 Top-level ECO
 -------------
 

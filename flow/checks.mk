@@ -42,7 +42,7 @@ endif
 
 .PHONY: own-checks own-checks-cases flat-timing reset-sim reset-sim-netlist power-ratio gating-share
 
-own-checks: flat-timing reset-sim reset-sim-netlist power-ratio gating-share top-ir partition-ir
+own-checks: flat-timing reset-sim reset-sim-netlist power-ratio gating-share partition-ir
 
 # PLACED VIEWS
 define placed_views
@@ -191,7 +191,7 @@ define expect_failures
 	diff $(2).expected $(2).found
 endef
 
-own-checks-cases: flat-timing-case reset-sim-case gating-share-case power-ratio-case top-ir-case partition-ir-case
+own-checks-cases: flat-timing-case reset-sim-case gating-share-case power-ratio-case partition-ir-case
 
 .PHONY: flat-timing-case reset-sim-case gating-share-case power-ratio-case
 

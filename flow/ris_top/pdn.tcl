@@ -12,9 +12,9 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M7 -width $::env(TOP_M7_STRAP_WIDTH) \
   -spacing $::env(TOP_M7_STRAP_SPACING) -pitch $::env(TOP_M7_STRAP_PITCH) \
   -offset $::env(TOP_M7_STRAP_OFFSET)
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
-# The rules allow M9 no wider than 2.0 um (M9.W.5), so M9 repeats M8's straps: the same metal as one
-# 6.4 um pair every 43.2 um, in four narrow pairs.
+# M8 carries each partition's current across from the bump columns, so its pairs repeat every 5.4 um.
+# The rules allow M8 and M9 no wider than 2.0 um and want 1.0 um between wide straps.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 5.4
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 10.8
 add_pdn_connect -grid top -layers {M1 M2}
 # The default V6 cuts under the M7 straps stand 34 nm apart, where the rules ask for 45 nm.
