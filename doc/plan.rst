@@ -208,6 +208,13 @@ Budgets at the top ports are 380 ps for the requester ports in and out, 470 ps f
 At the top the partitions are blocks, so that mean is the top's registers' alone; read flat, with the partitions' registers among them, another register gives the reference, which on the R17 layout moved the output ports' required time 16.3 ps earlier and the input ports' hold 23.1 ps later at the slow corner.
 The ECO after routing therefore repairs paths to output ports to 30 ps of setup and paths from input ports to 30 ps of hold at the slow corner, so that both readings pass (run R18).
 Hold into a partition pin is read through the partition's view, which read the worst such path 1.7 ps better than flat timing of both netlists (run R18: +1.8 ps against +0.1 ps at FF, on partition 3's reset). The ECO therefore also gives every path into a partition pin 8 ps of hold at the fast corner, with a slower data cell where it has less and that cell keeps setup. Three scan inputs into partition 7 keep 6.8 to 7.9 ps, because their first cells carry the top's worst setup paths (run R22).
+
+Two paths keep less than these margins, and neither needs them.
+The scan output ``scan_out[124]``, from the last flop of a chain in partition 5, keeps +19.3 ps of setup at sign-off and +5.6 ps flat in functional mode, against the scan ports' functional budget of 378.8 ps (run R22).
+The tester reads the scan outputs only in shift and capture mode, on the 10 ns test clock, where flat timing gives this path 5,431.8 ps of setup at SS (run R25).
+The functional budget keeps the port timed in every mode, and nothing in the chip samples ``scan_out[124]`` in functional mode, so its reading there needs no margin beyond a positive slack.
+The three scan inputs into partition 7 (``scan_in[181]``, ``scan_in[168]`` and ``scan_in[177]``) keep 6.8 to 7.9 ps of hold at FF through the partition's view.
+Read flat into the partition's first scan flop, they keep 15.4 to 17.3 ps in functional mode and 19.1 to 21.0 ps in shift mode at FF (run R25), so the view is 8 to 9 ps pessimistic on these paths, and the 8 ps margin that covers the view's optimism on other paths is already met.
 The requester and ingest pins are far from the spine centre, so their registers have about 540 ps of the cycle for the wire and the first logic.
 
 The top reads each partition through timing views written from the routed partition, one corner a session, with no driver on any port.
@@ -265,11 +272,16 @@ The top's mesh is on M7, M8 and M9, and reaches the partitions' M6 pins through 
 Every via array from M6 to M7 has a cut pitch of 0.078 um, since the default arrays break the V6 spacing rule.
 Each SRAM is taken as 3 mW.
 The 3% static drop is shared as 1.0% for the partition and 2.0% for the top, because the drops of the two levels add.
-The top's M7 straps are 0.288 um wide in pairs every 10.8 um, and its M8 and M9 straps 1.6 um in pairs every 10.8 um.
+The top's M7 straps are 0.288 um wide in pairs every 10.8 um, its M8 straps 1.6 um in pairs every 5.4 um, and its M9 straps 1.6 um in pairs every 10.8 um.
 The spine's cells drop mostly along their M1 and M2 rails between M7 straps, which is why the M7 pitch is short.
-The rules limit M9 to 2.0 um of width (M9.W.5), so M9 carries the metal of one 6.4 um pair every 43.2 um as four narrow pairs.
-The chip's bumps feed the top through its M9 straps: one bump of each rail every 43.2 um along the die, in three rows at the spine centre and 86.4 um above and below it.
+The rules limit M8 and M9 to 2.0 um of width and want 1.0 um beside a wide strap, so the mesh gains metal by pitch and not by width.
+The chip's bumps feed the top through its M9 straps in seven rows 43.2 um apart about the spine centre.
+Along a row the rails alternate, one bump of each rail every 43.2 um, and from one row to the next the rails swap places, so that each rail has a bump every 21.6 um across the die in one row or the other.
 For the drop analysis each bump is a 16 um square over the M9 strap of its rail, and feeds that strap at three points along it inside the bump.
+
+The sign-off command reads a partition at the top as its LEF and draws the partition's current, its own run's 28.4 mW, at the midpoint of each of its 21 M6 supply pins of each rail.
+Each partition's current therefore enters along its centre line, and the top must bring it there from the bump columns, which lie up to 21.6 um to either side, and along the M6 pins from the nearest M7 straps.
+M8 carries it sideways, which is why its pairs are twice as dense as those of M9, and the partitions whose centre lies farthest from an M7 strap (2 and 6, 6.1 um) have the worst drop (run R26).
 The partition's M6 straps are fed only where the top's M7 straps land, and none land under the requester bus, so an edge SRAM of a middle south partition can draw its current along tens of microns of M6.
 The partition's drop must therefore be analysed with its supplies fed only at those landing points, for the worst of the eight positions, and not over the whole of its M6 straps as a stand-alone run assumes.
 
@@ -452,7 +464,7 @@ Our own checks, run by ``make signoff`` after it, cover what it does not measure
 - a four-state reset simulation in Icarus of the RTL and of the final netlists, in which no control output may be unknown after reset;
 - the cell-list and SLVT audit of both final netlists;
 - the share of flops behind clock gates, and the idle-to-full standard-cell power ratio from the idle and workload runs;
-- the static drop of the top fed at its bumps, and of the partition fed only at the top's landing vias;
+- the static drop of the partition fed only at the top's landing vias;
 - a shift simulation through every scan chain at both levels;
 - utilization, channel widths, pin sides, macro orientation and routing layers of both final layouts.
 

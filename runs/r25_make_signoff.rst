@@ -96,6 +96,7 @@ The tool rows again
 ``signoff run --only power,ir`` on R24's top (signoff 1.6d, four threads, 70 s) stopped as before:
 ``power.macro_mw: fakeram_256x128 must be a macro of the layout, with a power above zero``. The top's full
 ``signoff run`` in this run stopped on the same line. Both rows stay in ``signoff/pending`` as ``tool:`` rows.
+The stop was not a fault of the command: the limits gave the SRAM a power at the top, where no SRAM is a macro of the layout, and the command rightly refused that entry. With the entry removed from the limits, R26 measured both checks.
 
 Two more draws of DRC windows
 -----------------------------
