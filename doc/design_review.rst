@@ -46,7 +46,7 @@ First review
      - With ``apb_clk`` asynchronous only in ``func``, the synchronizer inputs became hold paths in ``capture``, with about 200 ps of tree difference, failing at the fast corner.
      - medium
      - The clocks are asynchronous in every mode, with the same crossing constraints in all three SDCs.
-     - sign-off timing in every mode at both corners, with capture and shift hold at FF at +12.6 ps in the partition (R06) and +6.6 ps at the top (R22)
+     - sign-off timing in every mode at SS, TT and FF, with capture and shift hold at FF at +12.6 ps in the partition (R06) and +6.6 ps at the top (R22)
    * - R7
      - The 184-bit beat registers of the partition and the top were ungated. Their 1,656 flops would put idle power at 18 to 20% of full load and leave the gating target no room.
      - medium
@@ -66,7 +66,7 @@ First review
      - The cell ceilings in the limits are twice the planned sizes, so the size check would pass a netlist three times the estimate.
      - none
      - No change. The ceiling allows for synthesis settings. ``FILTER_WIDTH`` is set from the first synthesis, cell counts are reported against 26,000 and 17,000, and the frozen outline is held as a goal on die area.
-     - cell counts in the plan and the runs table
+     - synthesized cell counts against those sizes: 26,430 in the partition (run R06) and 10,448 at the top (run R22)
 
 Second review
 -------------

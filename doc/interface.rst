@@ -238,7 +238,7 @@ Collisions and their outcomes
    * - an APB transfer to a core register during a core reset
      - the transfer waits and completes after the reset; a write then takes effect, and a read returns the value after the reset
    * - a core reset just after the core took an APB request
-     - the transfer completes with the result taken before the reset; the reset then returns the pointer to 0
+     - the transfer can complete with the result taken before the reset, and the reset then returns the pointer to 0. If the APB side has not taken the acknowledge before the reset, the core takes the request again after the reset, as in the row above
    * - an APB reset during a transfer to a core register
      - the transfer never completes; a write may or may not have taken effect
 
@@ -294,29 +294,35 @@ The register file is an APB3 slave on ``apb_clk``.
      - name
      - access
      - domain
+     - reset
      - bits
    * - 0x000
      - ``ID``
      - RO
      - APB
+     - 0x52495318 (constant)
      - [31:8] 0x524953, [7:4] version 1, [3:0] ``FILTER_WIDTH``
    * - 0x004
      - ``STRIPE``
      - RW
      - core
+     - 0x00000100
      - [3:0] stripe pointer; [8] ingest idle (RO)
    * - 0x008
      - ``LOADED``
      - RO
      - core
+     - 0x00000000
      - [15:0] loaded-stripe count, wraps at 65,536
    * - 0x00C
      - ``ERROR``
      - RW1C
      - core
+     - 0x00000000
      - [0] ``tlast``, set by a misplaced ``tlast``; writing 1 clears it
 
 Unused bits read as 0.
+The reset values are those after a core reset, with the ingest idle.
 An access to another offset, and a write to ``ID`` or ``LOADED``, completes at once with ``apb_pslverr`` high and no effect, and a read of it returns 0.
 ``ID`` completes in the first access cycle (no wait states).
 ``apb_pready`` is high only in the last access cycle of a transfer.
