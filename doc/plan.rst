@@ -60,6 +60,8 @@ Top ``ris_top``:
      - APB register file on ``apb_clk`` and its core-side responder
    * - ``ris_reset_sync``, ``ris_sync``
      - reset and bit synchronizers
+   * - ``ris_reset_pipe``
+     - eight instances; one reset register for each partition
 
 Requests are served in order per port, because a port presents only its oldest request.
 Ports do not depend on each other.
@@ -128,7 +130,7 @@ Throughput
 
 The sustained workload is six requesters reading independent blocks of 16 rows by two adjacent stripes with a random plane per block, in the 12 stripes that are not being reloaded, while 64-column window advances stream back to back.
 Within a block the two words of a row are read one after the other.
-The cycle model (``model/ris_cycle.py``) predicts the figure before the RTL runs, and the bench measures it.
+The cycle model (``model/ris_cycle.py``) predicts the figure before the RTL runs (run R04), and the bench measures it (run R03).
 
 .. list-table::
    :header-rows: 1
@@ -176,9 +178,9 @@ Sizes
 
 ``FILTER_WIDTH`` is set from the first synthesis to come nearest 26,000 cells per partition.
 The area grows with the filter width mainly through the filter lanes, while the line buffers (2,688 flops) and the SRAMs do not depend on it.
-A plain count gave 19,170 cells at a width of 8 and 11,973 at 4, and the flow's synthesis at 8 gives 26,430 cells for the partition and 11,436 for the top (run R02 and the partition's sign-off run).
+The flow's first synthesis at a width of 8 gave 29,762 cells for the partition and 11,436 for the top (run R02).
 The width therefore stays at 8, the widest allowed and the nearest to the plan.
-The top comes out at two thirds of its 17,000 estimate, before clock tree and repair.
+The final synthesis gives 26,430 cells for the partition (run R06) and 10,448 for the top (run R22), which is about 61% of the top's 17,000 estimate, before clock tree and repair.
 
 Clocks
 ------
@@ -213,7 +215,7 @@ Two paths keep less than these margins, and neither needs them.
 The scan output ``scan_out[124]``, from the last flop of a chain in partition 5, keeps +19.3 ps of setup at sign-off and +5.6 ps flat in functional mode, against the scan ports' functional budget of 378.8 ps (run R22).
 The tester reads the scan outputs only in shift and capture mode, on the 10 ns test clock, where flat timing gives this path 5,431.8 ps of setup at SS (run R25).
 The functional budget keeps the port timed in every mode, and nothing in the chip samples ``scan_out[124]`` in functional mode, so its reading there needs no margin beyond a positive slack.
-The three scan inputs into partition 7 (``scan_in[181]``, ``scan_in[168]`` and ``scan_in[177]``) keep 6.8 to 7.9 ps of hold at FF through the partition's view.
+The three scan inputs into partition 7 (``scan_in[181]``, ``scan_in[168]`` and ``scan_in[177]``) keep 6.8 to 7.9 ps of hold at FF through the partition's view in the ECO's reading, and sign-off reads +6.6 ps on ``scan_in[181]`` (run R22).
 Read flat into the partition's first scan flop, they keep 15.4 to 17.3 ps in functional mode and 19.1 to 21.0 ps in shift mode at FF (run R25), so the view is 8 to 9 ps pessimistic on these paths, and the 8 ps margin that covers the view's optimism on other paths is already met.
 The requester and ingest pins are far from the spine centre, so their registers have about 540 ps of the cycle for the wire and the first logic.
 
@@ -253,7 +255,7 @@ Signals route on M1 to M6.
 Top.
 Two rows of four partitions stand beside a central spine.
 Banks 0 to 3 form the north row, west to east, mirrored about the x axis so that their pin edges face the spine, and banks 4 to 7 form the south row.
-Channels between partitions are 8 um and hold no cells.
+Channels between partitions are set to 8 um, which the floorplan rounds up to 8.262 um on the column grid, and hold no cells.
 All top logic sits in the spine, with the ports, arbiters and crossbars at its centre.
 The requester pins sit on the south edge, centred in port order, and reach the spine on M7 over the two middle south partitions.
 Ingest and APB pins sit on the north edge, centred.
@@ -405,7 +407,7 @@ RTL freeze
 The RTL is frozen at commit ``fadb6d4``.
 Both levels were taken to a routed GDS on it (runs R06 and R09).
 The only RTL change that those runs called for is a reset guard on the partition's simulation assertion, which adds no logic, and its reason is the failing gate-level runs of R09.
-It was made at commit ``bf7791f``, and the assertion now waits until the partition has seen its reset.
+It was made at commit ``bf7791f``, and the assertion now waits until the partition has seen its reset. Commit ``74d7645`` moved the start value of that guard's flag into an initial statement, which the unit bench's lint wants, so ``rtl/ris_bank.sv`` differs from ``fadb6d4`` in simulation-only code.
 Any later RTL change needs a reason from a report, a review or a failing test.
 
 The outlines that the 52% starting utilization and the floorplan give are these:
