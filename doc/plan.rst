@@ -296,16 +296,16 @@ Every partition has the same insertion delay, read from its timing view, and the
 Skew across the hierarchy must stay within 100 ps, measured by the project's flat-timing script.
 
 The tree builder closes a branch once it holds 15 sinks, however far apart they lie.
-Along the spine that gave leaf nets over 250 um wide and clock-pin slews near 300 ps, against the 60 ps limit, and the corner partitions' clock pins hung 125 um from their buffer.
+Along the spine it clustered clock gates and partitions four to a buffer within 338 um, and the corner partitions' clock pins hung 125 um from their buffer with 330 ps of slew, against the 60 ps limit (run R10).
 After the tree is built, every leaf whose register, gate or partition pins spread over more than 40 um, or lie more than 40 um from its driver, gets one buffer for each 40 um group of them.
 
 The tree builder balances each partition by the one insertion delay in its view and clusters the clock gates coarsely.
-After the first full pass the top's leaves spread over about 115 ps and the partitions' registers arrived up to 120 ps ahead of the top's.
-The top therefore balances its tree itself once it is built, at the slow corner with clock wires estimated at the M7 rate, which came within 15 ps of the routed arrivals.
+After the first full pass the top's leaves spread over about 115 ps and the partitions' registers arrived up to 125 ps ahead of the top's (run R11, as R12 records).
+The top therefore balances its tree itself once it is built, at the slow corner with clock wires estimated at the M7 rate, which came within 15 ps of most of R11's routed arrivals (run R12).
 Every top register is brought up to the latest register arrival.
-Every partition clock pin is brought up to that arrival less the partition's median register latency (270 ps) and an advance of 15 ps.
+Every partition clock pin is brought up to that arrival less the partition's median register latency (270 ps, read flat in run R12) and an advance of 15 ps.
 The advance favours the paths out of the partitions, whose ``plane_busy`` outputs cross the spine into the ports' logic.
-Each partition's own registers spread from 52 ps before to 31 ps after its median, and the top's about 30 ps around the target, so a larger advance would break the 100 ps limit on skew across the hierarchy.
+Each partition's own registers spread from 52 ps before to 31 ps after its median (run R25, read flat at SS), and the top's about 30 ps around the target, so a larger advance would break the 100 ps limit on skew across the hierarchy.
 The added delay is a chain of tree buffers on the highest net whose whole subtree is early.
 After routing, the ECO on the routed database trades the flavour of the buffers above each partition pin between SLVT, LVT and RVT, towards the same target, as long as hold and the worst setup slack keep their floors.
 Each trade is weighed by the partitions' squared distances from the target and, ten times over, by the square of the amount by which the span from the earliest to the latest register of both levels (each partition counted from 52 ps before to 31 ps after its median) exceeds the 100 ps limit less an 8 ps margin.
