@@ -2,7 +2,7 @@ Rauma-RIS integration notes
 ===========================
 
 ``ris_top`` is a hard block of 700.218 by 277.830 um on ASAP7, and the chip carries four of them.
-These notes give what chip integration needs beyond the interface specification: the files, the outline and pins, power, clocks, timing and test.
+These notes give what chip integration needs beyond the interface specification: the files, the outline and pins, power, clocks, timing and test of ``ris_top``, and then what ``ris_top`` needs of its eight partitions, ``ris_bank``.
 Figures come from run R22, which runs R24 and R25 rebuilt byte for byte from a clean checkout, unless another run is named.
 
 Hand-off files
@@ -159,6 +159,134 @@ Test
 The block has 200 scan chains: 24 in each partition (chains ``24b`` to ``24b+23`` for bank ``b``, 223 and 224 flops) and eight at the top (chains 192 to 199, 34 to 247 flops, the last on ``apb_clk``).
 Chains shift at 100 MHz with ``scan_en`` high and ``scan_mode`` high.
 ASAP7 scan flops have only an inverted output, so each chain inverts as its report states.
+
+Partition ris_bank
+------------------
+
+``ris_bank`` is a hard block of 168.858 by 113.940 um that contains four ``fakeram_256x128`` SRAMs, and the top places eight copies of it.
+Its hand-off folder holds the same files as the top's, and its figures come from run R06, which the clean rebuilds up to R25 repeated, unless another run is named.
+
+Outline and placement
+~~~~~~~~~~~~~~~~~~~~~
+
+The core is 164.538 by 109.620 um, inset 2.16 um from the die on every side.
+The partition uses M1 to M6, with signals on M2 to M6 and its supply grid on M1, M2, M5 and M6, so M7 and above stay free for the top.
+The abstract obstructs M1 to M5 but not M6, because the top's global router gives up all of M7 above an M6 obstruction.
+The partition has its own M6 wiring (15,110 um, R25), so the top must block M6 over every copy, as its routing-layer step does.
+
+==================  ===============================================  ======================
+instances           origin in the top (um)                           orientation
+==================  ===============================================  ======================
+u_bank0 to u_bank3  x = 0, 177.120, 354.240, 531.360 at y = 163.890  MX (``FS`` in the DEF)
+u_bank4 to u_bank7  the same x at y = 0                              R0 (``N`` in the DEF)
+==================  ===============================================  ======================
+
+The north row is mirrored about the x axis, so both rows turn their pin edge to the spine (y = 113.940 and 163.890 um), and a point's x in the top is its copy's origin plus its x in the partition.
+
+Pins
+~~~~
+
+All 383 signal pins are on M5 at the partition's north edge, 0.024 by 0.096 um on a 0.384 um pitch, west to east in data-flow order with bits ascending and one empty slot between groups.
+
+======================================================================================  =======================
+ports                                                                                   x in the partition (um)
+======================================================================================  =======================
+``ingest_valid``, ``ingest_first``, ``ingest_slot``, ``ingest_data``, ``ingest_ready``  10.140 to 81.948
+``core_clk``, ``rst_n``                                                                 82.716 and 83.100
+``read_valid``, ``read_plane``, ``read_word``                                           83.868 to 87.708
+``read_data``                                                                           88.476 to 137.244
+``plane_busy``                                                                          138.012 to 139.164
+``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``                                   139.932 to 158.748
+======================================================================================  =======================
+
+Supply pins and landing vias
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are 21 M6 straps of each rail, 0.288 um wide, across the core from x = 2.160 to 166.698 um.
+They stand in pairs every 5.4 um, ``VSS`` centred at y = 2.778 + 5.4n um and ``VDD`` 0.384 um above it (n = 0 to 20).
+The top's M7 pairs are 0.288 um wide and 0.288 um apart every 10.8 um, ``VSS`` centred at x = 10.8k um in top coordinates and ``VDD`` 0.576 um east of it.
+Each M7 strap crosses every M6 pin of its rail with a V6 array of four 0.288 by 0.032 um cuts at a 0.078 um pitch, at these x in the partition's frame:
+
+=======  ========================  ==================  =============
+copies   ``VSS`` (um)              ``VDD`` (um)        per rail
+=======  ========================  ==================  =============
+0 and 4  10.800 to 162.000         11.376 to 162.576   15 x 21 = 315
+1 and 5  6.480 to 157.680          7.056 to 158.256    315
+2 and 6  2.232, 12.960 to 164.160  2.736 to 164.736    16 x 21 = 336
+3 and 7  8.640 to 159.840          9.216 to 160.416    315
+=======  ========================  ==================  =============
+
+The own check ``partition-ir`` does not derive these points from the strap pitch, but reads the top's final database and takes every via of the top's ``VDD`` and ``VSS`` special wiring whose bottom layer is M6 and which lies inside a copy, mapped into the partition's frame by the copy's orientation.
+It fails if such a via misses the pins of its net or if a copy has none, and PSM then feeds the partition at those points alone, each an ideal source the width of its via.
+Every copy carries the heaviest of the eight partitions' activities under the top's workload at TT (partition 2's, 11.47 mW of cells) and 3 mW for each SRAM, 23.47 mW in all.
+The worst drops are 0.361% on ``VDD`` (copy 0) and 0.394% on ``VSS`` (copy 1), against the partition's 1.0%, at a ``u_vfilter`` cell near (81.6, 101.3) um (R25).
+The sources are ideal, so the top's own drop adds to these, and at the 28.42 mW that sign-off gives the partition the worst would be about 0.48% (scaled, not run).
+Fed over the whole of its M6 pins, the stand-alone partition drops 0.29% in the sign-off command.
+
+Clock
+~~~~~
+
+``core_clk`` drives the partition's own tree from ``clkbuf_0_core_clk``, and the top balances its tree against the partition's median register latency.
+The figures below are read flat on R25 with both levels' extraction and the 5% late derate, from that buffer's input, over the eight copies.
+
+===================================  =================  =================
+stage                                SS (ps)            FF (ps)
+===================================  =================  =================
+pin to registers, median             264.3 to 267.3     158.2 to 159.4
+spread of one copy's registers       83.6 (212 to 299)  55.0 (126 to 183)
+pin to SRAM clock pins, median       156.7 to 159.8     99.0 to 100.1
+transition at the root buffer input  24.6 to 38.1       21.8 to 31.6
+===================================  =================  =================
+
+The stand-alone sign-off reads 268.3 ps of latency and 79.5 ps of skew at SS, and 47.1 ps of clock-pin slew at TT (limit 60 ps).
+The timing views are written from the routed partition with the flow SDC, one corner a session, because with several corners loaded the fast view takes the slow corner's clock-to-output (R25).
+They carry the insertion delay in their arcs but take the clock as ideal at the pin, with no transition, where the top delivers the transitions above.
+On the worst path into partition 3 they read about 4 ps worse than flat timing (R16), so flat timing of both netlists stays the reference across the pin.
+
+Port budgets and timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the partition's registers, as at the top, with a ``BUFx4_ASAP7_75t_R`` driver on every input, 5 fF on every output and 0 ps of hold budget.
+An input budget is the time that the top may take to the pin, and an output budget the time that it keeps after the pin.
+The shift and capture SDCs set the same shares of 10 ns, the sign-off settings give the least budget that each may set, and ``scan_en`` and ``scan_mode`` are held by case analysis in every mode.
+
+=============================================================  ========  =====  ========
+ports                                                          budget    share  least
+=============================================================  ========  =====  ========
+``ingest_*``, ``read_valid``, ``read_plane``, ``read_word``    520.8 ps  55%    520.8 ps
+``scan_in``                                                    520.8 ps  55%    236.7 ps
+``rst_n``, from a register that the top places beside the pin  236.7 ps  25%    236.7 ps
+``ingest_ready``, ``read_data``, ``plane_busy``, ``scan_out``  568.1 ps  60%    568.1 ps
+=============================================================  ========  =====  ========
+
+The partition's sign-off passes every mode with +25.58 ps of setup at SS after extraction, on ``ingest_valid`` into the beat register's clock gate, and +12.61 ps of hold at FF, inside ``u_hfilter``.
+The first path into an SRAM, ``rst_n`` into ``g_plane[1]``, keeps +33.7 ps of setup at SS, and port skew is 29.7 ps at SS and 18.1 ps at FF (limit 47.3 ps).
+
+Scan
+~~~~
+
+The partition has 24 chains of ``core_clk`` flops, 5,364 in all, with 224 flops in chains 0 to 11 and 223 in chains 12 to 23.
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and each ``scan_out`` is buffered from its chain's last flop.
+At the top, chain k of bank b is chain 24b + k, and it leaves by the west edge for banks 0, 1, 4 and 5 and by the east edge for banks 2, 3, 6 and 7.
+ASAP7 scan flops have only a QN output, so every flop inverts, and a chain of 224 flops delivers its data true and one of 223 inverted.
+The order and inversions of each chain are in ``ris_bank_scan_chains.rpt``, and the shift simulation flushes every chain of the final netlist (R25).
+
+Power
+~~~~~
+
+===============================================  ==================================  ===============================
+figure                                           value                               source
+===============================================  ==================================  ===============================
+partition under its workload at TT               28.42 mW                            sign-off command, R06 and R25
+partition 0's cells under the top's workload     6.95 mW full, 0.68 mW idle (9.75%)  own check ``power-ratio``, R25
+each partition's cells under the top's workload  6.97 to 11.47 mW                    own check ``partition-ir``, R25
+===============================================  ==================================  ===============================
+
+The command's report splits the 28.42 mW into 24.00 mW of SRAMs and 4.41 mW of standard cells.
+The SRAM view itself gives each SRAM about 3.0 mW under the workload, and the command adds the limits' 3 mW to each instance on top of that, so each SRAM counts twice the 3 mW that the specification takes.
+The top counts each partition at the same 28.42 mW (R26), so both levels' drop figures are conservative by 12 mW for each partition.
+
+Every SRAM figure rests on the kit's typical-only SRAM view, which the SDCs derate by 10%, so the SRAM power, the SRAM clock arrivals and every SRAM path are estimates.
 
 Estimates and open items
 ------------------------
