@@ -3,13 +3,13 @@ Rauma-RIS integration notes
 
 ``ris_top`` is a hard block of 700.218 by 277.830 um on ASAP7, and the chip carries four of them.
 These notes give what chip integration needs beyond the interface specification: the files, the outline and pins, power, clocks, timing and test of ``ris_top``, and then what ``ris_top`` needs of its eight partitions, ``ris_bank``.
-Figures come from run R22, which runs R24 and R25 rebuilt byte for byte from a clean checkout, unless another run is named.
+Figures come from run R27, the clean rebuild of release 1.0, unless another run is named.
 
 Hand-off files
 --------------
 
 We build the hand-off with ``make handoff`` after ``make signoff``.
-It writes one folder for each level under ``build/handoff``, with a list of SHA-256 checksums.
+It takes the signed-off build as it stands and writes one folder for each level under ``build/handoff``, with a ``MANIFEST`` that gives the commit, the run, the sign-off verdicts and a SHA-256 checksum for every file.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +21,7 @@ It writes one folder for each level under ``build/handoff``, with a list of SHA-
    * - ``LEVEL.v``
      - the final netlist, with scan and the ECO after routing
    * - ``LEVEL.spef``
-     - the flow's extraction of the final layout, with the kit's one RC corner
+     - the flow's extraction of the final layout; one set of RC rules serves the slow, typical and fast corners
    * - ``LEVEL.lef``
      - the abstract, with every layer of the block obstructed
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
@@ -69,8 +69,14 @@ Pins stand on a 0.192 um pitch, and the LEF gives each chain's side.
 Power
 -----
 
-``VDD`` and ``VSS`` are the block's M9 straps, which run the full height of the die.
-The chip's bumps must feed them as the drop analysis assumed: one bump of each rail every 43.2 um along the die (``VSS`` from x = 10.8 um and ``VDD`` from x = 35.6 um), in three rows centred at y = 52.5, 138.9 and 225.3 um, each bump a 16 um square over a strap of its rail.
+``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide, which run the full height of the die in pairs every 10.8 um (``VSS`` centred at x = 10.8 um and every 10.8 um after it, ``VDD`` 3.2 um east of each).
+Below them, M8 pairs of 1.6 um straps repeat every 5.4 um and M7 pairs of 0.288 um straps every 10.8 um.
+The chip's bumps must feed the M9 straps as the drop analysis assumed, in seven rows centred at y = 9.3, 52.5, 95.7, 138.9, 182.1, 225.3 and 268.5 um, each bump a 16 um square over a strap of its rail:
+
+- in the rows at y = 9.3, 95.7, 182.1 and 268.5 um, one ``VSS`` bump every 43.2 um from x = 10.8 um and one ``VDD`` bump every 43.2 um from x = 35.6 um;
+- in the rows at y = 52.5, 138.9 and 225.3 um, one ``VSS`` bump every 43.2 um from x = 32.4 um and one ``VDD`` bump every 43.2 um from x = 14.0 um.
+
+``scripts/power_sources.py`` writes these feed points, three along the strap under each bump, into the top's sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -78,30 +84,33 @@ The chip's bumps must feed them as the drop analysis assumed: one bump of each r
    * - figure
      - value
      - source
-   * - static drop of the top
-     - 1.585% on ``VDD``, 1.592% on ``VSS``
-     - own check ``top-ir``
+   * - power of the block under the workload at TT
+     - 241.7 mW, of which 227.3 mW are the eight partitions at 28.42 mW each
+     - sign-off command, R27
+   * - static drop of the top, each partition at 28.42 mW
+     - 1.691% on ``VDD``, 1.749% on ``VSS``, at the centres of partitions 2 and 6
+     - sign-off command, R27
    * - static drop of a partition, fed at the top's landing vias
      - 0.361% on ``VDD``, 0.394% on ``VSS``, worst of eight positions
-     - own check ``partition-ir``
+     - own check ``partition-ir``, R27
    * - standard-cell power of the top at TT
-     - 15.7 mW under the workload, 2.24 mW idle (14.25%)
-     - own check ``power-ratio``
+     - 15.8 mW under the workload, 2.24 mW idle (14.18%)
+     - own check ``power-ratio``, R27
    * - standard-cell power of partition 0 at TT
      - 6.95 mW under the workload, 0.68 mW idle (9.75%)
-     - own check ``power-ratio``
+     - own check ``power-ratio``, R27
    * - SRAM power
-     - 3 mW for each of the 32 SRAMs
+     - 3 mW for each of the 32 SRAMs in the specification; the partition's sign-off figure counts 6 mW each (see the partition's power below)
      - the specification's figure
 
-The two drops add to under 2.0% of the 3% that the specification allows for each rail.
-The sign-off command does not yet measure power and drop at the top (see ``signoff/pending``).
+The two drops add to about 2.1% of the 3% that the specification allows for each rail.
+The sign-off command draws each partition's current at the midpoints of its M6 supply pins, so the top's worst nodes lie on the centre lines of the two partitions farthest from an M7 strap (run R26).
 
 Clocks and resets
 -----------------
 
 ``core_clk`` runs at 946.9 ps (1,056 MHz) in functional mode and 10 ns in the scan modes, and ``apb_clk`` at 10 ns, asynchronous to it in every mode.
-Inside the block the clock reaches the registers of both levels 681.6 to 775.3 ps after the ``core_clk`` pin at SS, so the chip's tree sees a block whose insertion delay is about 0.73 ns.
+Inside the block the clock reaches the registers of both levels 687.0 to 786.0 ps after the ``core_clk`` pin at SS, so the chip's tree sees a block whose insertion delay is about 0.74 ns.
 The Liberty views carry that delay in their clock-to-output and check arcs.
 
 Both resets are asynchronous and active low at the pins, and each must be held for at least four rising edges of its clock.
@@ -119,23 +128,23 @@ The block meets the specification's port budgets at sign-off: 380 ps for the req
      - worst slack
      - run
    * - setup at SS, every mode
-     - +8.2 ps (``scan_in[35]`` into partition 1)
-     - R22
+     - +10.1 ps (``scan_in[35]`` into partition 1)
+     - R27
    * - hold at FF, every mode
-     - +6.6 ps (``scan_in[181]`` into partition 7)
-     - R22
+     - +5.5 ps (a scan link between the response registers of ports 1 and 2)
+     - R27
    * - flat timing of both netlists, hold at FF
-     - +5.5 ps (partition 5's read data into port 2)
-     - R22
+     - +1.3 ps (from a partition into the top)
+     - R27
    * - output setup at SS, ``scan_out[124]``
-     - +19.3 ps
-     - R22
+     - +23.6 ps
+     - R27
 
 The timing views come from OpenSTA's ``write_timing_model``, with the functional SDC and no driver on any port, one corner a session.
 ``write_timing_model`` gives each input one scalar setup and one scalar hold value, timed at the transition that the session puts on the port, and leaves the 5% derates out.
 The view step therefore writes each input's setup and hold as a table over the input transition, from 5 to 640 ps, with the derates in it, as it does for the partition's views; each entry is the scalar plus the slack that the derates and the transition take away, read against the clock that the arc names.
 It stops if the scalar plus the plain slack differs between the arcs of one clock, which tells that the session's scalars were not taken as expected.
-Every input with check arcs but the two resets, 487 of 489, carries tables (run R23, on R22's layout):
+Every input with check arcs but the two resets, 487 of 489, carries tables (run R27):
 
 .. list-table::
    :header-rows: 1
@@ -144,11 +153,11 @@ Every input with check arcs but the two resets, 487 of 489, carries tables (run 
      - largest setup at 5 / 80 / 320 ps
      - largest hold at 5 / 80 / 320 ps
    * - slow
-     - 89.5 / 104.6 / 135.3 ps
-     - 626.3 / 611.4 / 590.1 ps
+     - 89.2 / 104.4 / 135.1 ps
+     - 631.6 / 615.4 / 605.3 ps
    * - fast
-     - 29.0 / 38.4 / 60.0 ps
-     - 368.9 / 359.5 / 349.4 ps
+     - 28.8 / 38.2 / 59.9 ps
+     - 370.2 / 360.5 / 352.5 ps
 
 The hold values are the block's clock insertion less the shortest input path: the chip must hold its inputs about 0.63 ns after the clock edge at the ``core_clk`` pin at SS, or balance its own tree against the block's insertion.
 The two resets, ``core_rst_n`` and ``apb_rst_n``, keep ``write_timing_model``'s scalars without derates, because the SDC bounds them by ``set_max_delay`` from the pin and not by an input delay against a clock; chip timing must add its own on-chip variation on those two.
@@ -164,7 +173,7 @@ Partition ris_bank
 ------------------
 
 ``ris_bank`` is a hard block of 168.858 by 113.940 um that contains four ``fakeram_256x128`` SRAMs, and the top places eight copies of it.
-Its hand-off folder holds the same files as the top's, and its figures come from run R06, which the clean rebuilds up to R25 repeated, unless another run is named.
+Its hand-off folder holds the same files as the top's, and its figures come from run R06, which the clean rebuilds up to R27 repeated, unless another run is named.
 
 Outline and placement
 ~~~~~~~~~~~~~~~~~~~~~
@@ -292,6 +301,5 @@ Estimates and open items
 ------------------------
 
 - Every SRAM figure rests on the kit's typical-only SRAM view, which the SDCs derate by 10%. SRAM timing and power are therefore estimates.
-- The sign-off command stops on the SRAM power entry at the top before it measures power and drop, so the own checks above stand in for it.
 - Sign-off reads DRC at the top only in the deck's sampled windows (398 of 1,988).
 - The hold margins above are a few picoseconds, and the chip's clock tree must not add skew between the ``core_clk`` pins of one block.

@@ -326,7 +326,7 @@ The aim is at least 95% of flops behind gates.
 Clock budget
 ~~~~~~~~~~~~
 
-The budget below is measured flat on run R25, with both levels' extraction, propagated clocks and the 5% derate on the late arrivals.
+The budget below is measured flat on run R27, with both levels' extraction, propagated clocks and the 5% derate on the late arrivals.
 Partition pins are read at the input of each partition's root buffer (``u_bankN/clkbuf_0_core_clk/A``).
 
 .. list-table::
@@ -336,36 +336,40 @@ Partition pins are read at the input of each partition's root buffer (``u_bankN/
      - SS (ps)
      - FF (ps)
    * - ``core_clk`` pin to the eight partition pins
-     - 469.1 to 479.8 (spread 10.7)
-     - 286.5 to 322.2 (spread 35.7)
+     - 472.0 to 481.5 (spread 9.4)
+     - 288.5 to 323.3 (spread 34.8)
    * - Partition pin to its registers, median
-     - 264.3 to 267.3
-     - 158.2 to 159.4
+     - 264.3 to 267.4
+     - 158.3 to 159.4
    * - Spread of one partition's registers
      - 83.6 (212 to 299 from its pin)
      - 55.0 (126 to 183 from its pin)
    * - Partition pin to its SRAM clock pins, median
-     - 156.7 to 159.8
+     - 156.8 to 159.8
      - 99.0 to 100.1
    * - ``core_clk`` pin to the top's registers
-     - 731.3 to 772.0 (spread 40.7)
-     - 428.4 to 463.4 (spread 35.0)
+     - 733.3 to 786.0 (spread 52.7)
+     - 428.7 to 467.8 (spread 39.0)
    * - ``core_clk`` pin to every register of both levels
-     - 681.6 to 775.3 (skew 93.7)
-     - 413.7 to 503.6 (skew 89.9)
+     - 687.0 to 786.0 (skew 99.0)
+     - 415.7 to 504.7 (skew 89.1)
 
-The eight partitions agree to within 3 ps in their own trees, so the skew across the hierarchy at SS is mostly one partition's own spread (83.6 of 93.7 ps), and the top's registers lie inside it.
-The late derate stretches the whole spread, which adds 4.5 ps at SS and 4.3 ps at FF to the skew.
+The eight partitions agree to within 3 ps in their own trees, and one partition's own spread (83.6 ps at SS) takes most of the 100 ps limit.
+The late derate stretches the whole spread, which adds about 4.7 ps at SS and 4.3 ps at FF to the skew.
+
+At SS the latest registers are now the top's: the response registers of port 2 (``g_port[2].u_port/rsp_data``) at 786.0 ps, 10 ps after the latest partition register.
+Run R25, on the same placement and tree before the new power grid, read them at 772.0 ps and the skew as 93.7 ps.
+The ECO after routing chooses the flavour of the clock buffers from its own extraction, which the denser M8 above the M7 wires changed, and its trades left that branch later (run R27).
+Without the top's registers the skew at SS would be 90.2 ps, so a faster flavour on the buffer above those registers is the cheap cause to take in the next rebuild.
+We have not changed the tree in this release, because the limit is met.
 
 The paths that cross the hierarchy part from each other close to the root (``clkbuf_0_core_clk`` or the first wire buffer after it), so nearly the whole tree is uncommon.
-The uncommon clock delay of a launch and a capture together is about 1,100 ps at SS and 650 ps at FF, and the derate on it costs 54 to 58 ps of hold at SS and 31 to 34 ps at FF, after 9 to 26 ps of common-path credit.
-The worst such path at FF (``u_bank5`` read data into the response register of port 2) keeps 5.5 ps of hold, against 41.7 ps without the derate.
+The uncommon clock delay of a launch and a capture together is about 1,100 ps at SS and 650 ps at FF, and the derate on it costs 54 to 58 ps of hold at SS and 31 to 34 ps at FF, after 9 to 26 ps of common-path credit (run R25).
+The worst such path at FF in run R25 (``u_bank5`` read data into the response register of port 2) kept 5.5 ps of hold, against 41.7 ps without the derate. In run R27 the worst path across the hierarchy keeps 1.3 ps of hold at FF in flat timing.
 
-At FF the corner partitions (0, 3, 4 and 7) arrive 20 to 35 ps after the middle ones, because their branches carry 107 to 122 ps of wire against 72 to 80 ps with one buffer stage fewer.
+At FF the corner partitions (0, 3, 4 and 7) arrive 20 to 35 ps after the middle ones, because their branches carry 107 to 122 ps of wire against 72 to 80 ps with one buffer stage fewer (run R25).
 The balance was struck at SS with cell delay, which shrinks at FF while wire delay does not.
-Without the corner partitions the skew at FF would be 60.2 ps.
-SS sets the skew limit, however, and has no cheap cause: the longest wire in the corner branches (about 52 ps at partitions 4 and 7) moves it by 3 ps at most.
-We therefore leave the tree as built.
+FF does not set the skew limit, so this is left as built.
 
 Top-level ECO
 -------------

@@ -30,10 +30,11 @@ ris_top,core_area_um2,194542
 ris_top,die_area_um2,194542
 ris_top,excepted_endpoints,1770
 ris_top,exceptions,30
-ris_top,hold_slack_ns,0.006648
+ris_top,hold_slack_ns,0.005519
 ris_top,max_delays_ns,10.9469
 ris_top,period_ns,0.9469
-ris_top,setup_slack_ns,0.008233
+ris_top,power_mw,241.704
+ris_top,setup_slack_ns,0.010073
 ris_top,synth_cells,10448
 ris_top,timed_endpoints,19135
-ris_top,wire_length_um,720247
+ris_top,wire_length_um,720151
