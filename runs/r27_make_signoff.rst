@@ -61,6 +61,8 @@ power at the top. Every flow step ran at its committed thread count, and the sig
 Figures against R25
 -------------------
 
+The R25 column holds the figures that the README gave before this run.
+
 .. list-table::
    :header-rows: 1
 
@@ -120,6 +122,18 @@ is one of the rules that stock blocks break too, so the command does not judge i
    The new grid over the centre of partition 6, in the window of R26's picture (x 420 to 460 um, y 36 to 56 um): M8
    pairs (blue, hatched) every 5.4 um, with M9 (red, hatched), M7 (green) and the partition's M6 supply pins (purple)
    as before.
+
+Release bars
+------------
+
+``signoff run --release`` ran on this build after the hand-off, with its own output folder for each level (four
+threads for the partition from 06:22 to 06:38, eight for the top from 06:22 to 06:53). Both pass, and ``record``
+compares each level's figures with those this run wrote:
+
+.. code-block:: text
+
+   SIGNOFF PASS ris_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ris_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 What was not run
 ----------------

@@ -16,6 +16,7 @@ SIGNOFF PASS ris_bank: 28 passed; not applicable: frozen, antenna, rebuilt, leve
 SIGNOFF PASS ris_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 ```
 
+The release bars (`signoff run --release`, with its own output folder for each level) pass on the same build: SIGNOFF PASS for `ris_bank` with 29 checks passed and for `ris_top` with 30.
 The RTL is frozen at commit `fadb6d4` (see the plan, RTL freeze). `doc/release.rst` says what the release holds, and [runs/runs.rst](runs/runs.rst) lists every run with its commit.
 
 ## Targets and results
