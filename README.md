@@ -55,7 +55,7 @@ Figures marked as placed or synthesized are estimates before extraction, and eve
 
 - The partitions' scan chains were stitched by place before the clock tree, and their order ignores the clock subtrees, so nearly every link needs hold buffers: about 10,000 of the 35,191 cells placed in each partition (R06).
 - Every SRAM figure rests on the kit's typical-only SRAM view, which the SDCs derate by 10%, so SRAM timing and power are estimates. The command's partition power counts each SRAM twice (its view's 3 mW and the limits' 3 mW), so both levels' drops are conservative (R27).
-- The sign-off command checks DRC at the top only in the deck's sampled windows (398 of 1,988 in each draw; R27 ran the default draw, and five draws passed on R25's layout, whose wiring below M8 is R27's).
+- The sign-off command checks DRC at the top only in the deck's sampled windows (398 of 1,988 in each draw). R27's top passed the default draw, and five draws passed on the layout of R24 and R25, before the new grid.
 - The top's Liberty views give each input's setup and hold as tables over the input transition with the derates in them, except on the two resets, which keep OpenSTA's scalar without the derates, so chip timing must add its own margin on those (R23).
 - The partition's timing views take its clock as ideal at its pin, where the top delivers it with 25 to 38 ps of transition at SS (R25), and read the worst path into partition 3 about 4 ps worse than flat timing (R16).
 - Margins are thin where R27's ECO moved them: skew across the hierarchy is 99.0 ps at SS against 100 ps, because the response registers of port 2 arrive last, and the worst hold across the hierarchy in flat timing is 1.3 ps at FF. The plan's clock budget names the buffer flavour to change at the next rebuild.
