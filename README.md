@@ -17,6 +17,7 @@ SIGNOFF PASS ris_top: 29 passed; not applicable: frozen, antenna, rebuilt, fault
 ```
 
 The release bars (`signoff run --release`, with its own output folder for each level) pass on the same build: SIGNOFF PASS for `ris_bank` with 29 checks passed and for `ris_top` with 30.
+Layout pictures are in `runs/`. The top's routed picture is R27's, and its placed picture is R25's, which R27 placed identically. The partition's pictures are from R06, whose partition every later run, R27 included, rebuilt byte for byte. The top's grid over a partition before and after the change is in `runs/r26_grid_r25.png` and `runs/r27_grid.png`.
 The RTL is frozen at commit `fadb6d4` (see the plan, RTL freeze). `doc/release.rst` says what the release holds, and [runs/runs.rst](runs/runs.rst) lists every run with its commit.
 
 ## Targets and results
