@@ -37,24 +37,24 @@ module ris_regs_core (
     .RESET_VALUE (1'b0)
   ) u_request_sync (
     .clk      (core_clk),
-    .rst_n    (rst_n),
+    .rst_n    (apb_live),
     .async_in (core_request),
     .sync_out (request_sync)
   );
 
   // TAKE
-  // A request counts only while the APB reset pin is high, because before that reset has
-  // acted the APB side's flops hold any value.
-  // The acknowledge follows the request. After a core reset a request that is still high
-  // is taken again, which is harmless because every access is idempotent.
+  // The handshake is cleared by the APB reset alone. A core reset leaves the acknowledge and the response
+  // as they are and only holds off the take, so that a request taken before it is never taken again.
+  // A request counts only while the APB reset pin is high, because before that reset has acted the APB
+  // side's flops hold any value.
   assign request = request_sync & apb_live;
-  assign register_take = request & ~core_acknowledge;
+  assign register_take = request & ~core_acknowledge & rst_n;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!apb_live) begin
       core_acknowledge <= 1'b0;
     end else begin
-      core_acknowledge <= request;
+      core_acknowledge <= request & (core_acknowledge | rst_n);
     end
   end
 
@@ -65,12 +65,13 @@ module ris_regs_core (
   assign error_clear = register_take & request_write & (request_offset == OFFSET_ERROR) & request_data[0];
 
   // RESPONSE
-  // No reset here. The APB side reads these only after it sees the acknowledge.
+  // No reset here, and not loaded in a core reset, because the APB side can take them at any edge
+  // between the take and the fall of the request.
   logic response_clk;
 
   ris_clock_gate u_response_gate (
     .clk         (core_clk),
-    .enable      (register_take | ~rst_n),
+    .enable      (register_take),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
