@@ -162,23 +162,24 @@ foreach {side check} {max setup min hold} {
 }
 
 # CLOCK SKEW
-# Skew is the spread of the late rising arrivals at every register clock pin of one clock, partitions included.
-# The early-to-late spread is printed beside it, because it counts the OCV derate twice. SRAM clock pins are left out.
+# Skew is the spread of the late rising arrivals at every clock pin of one clock, the partitions' registers
+# and SRAMs included. The early-to-late spread is printed beside it, because it counts the OCV derate twice.
 foreach clock {core_clk apb_clk} {
   set pins [all_registers -clock_pins -clock $clock]
   if {![llength $pins]} {
-    stop "no register clock pins on $clock"
+    stop "no clock pins on $clock"
   }
-  set registers 0
+  set sinks 0
   set unclocked 0
   set latest -1e30
   set earliest 1e30
   set earliest_early 1e30
+  set srams 0
+  set sram_latest -1e30
+  set sram_earliest 1e30
   foreach pin $pins {
-    if {[[[$pin instance] cell] name] eq "fakeram_256x128"} {
-      continue
-    }
-    incr registers
+    set is_sram [expr {[[[$pin instance] cell] name] eq "fakeram_256x128"}]
+    incr sinks
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
     if {![string is double -strict $late] || ![string is double -strict $early]
@@ -191,17 +192,25 @@ foreach clock {core_clk apb_clk} {
     set latest [expr {max($latest, $late)}]
     set earliest [expr {min($earliest, $late)}]
     set earliest_early [expr {min($earliest_early, $early)}]
+    if {$is_sram} {
+      incr srams
+      set sram_latest [expr {max($sram_latest, $late)}]
+      set sram_earliest [expr {min($sram_earliest, $late)}]
+    }
   }
   if {$unclocked} {
-    fail "$clock: $unclocked of $registers register clock pins get no rising clock"
+    fail "$clock: $unclocked of $sinks clock pins get no rising clock"
   }
-  if {$unclocked == $registers} {
+  if {$unclocked == $sinks} {
     lappend results - -
     continue
   }
   set skew [expr {$latest - $earliest}]
-  puts [format "%s: %d register clock pins, late arrival %.1f to %.1f ps, early from %.1f ps" \
-          $clock $registers $earliest $latest $earliest_early]
+  puts [format "%s: %d clock pins, late arrival %.1f to %.1f ps, early from %.1f ps" \
+          $clock $sinks $earliest $latest $earliest_early]
+  if {$srams} {
+    puts [format "%s: %d of them SRAM clock pins, late arrival %.1f to %.1f ps" $clock $srams $sram_earliest $sram_latest]
+  }
   if {$skew > $skew_limit} {
     fail [format "%s skew %.1f ps over %.0f ps" $clock $skew $skew_limit]
   }
