@@ -88,7 +88,7 @@ Second review
    * - S2
      - A start-value write that crosses into ``core_clk`` while the first beat of a stripe is accepted had no defined outcome, and a write held until idle could lock the APB bus behind a paused source.
      - medium
-     - Idle is decided on ``core_clk``: row counter 0 and no beat accepted at that edge. A beat wins, and the refused write completes at once with ``apb_pslverr`` and leaves the pointer unchanged.
+     - Idle is decided on ``core_clk``: row counter 0 and no beat accepted at that edge. A beat wins, and the refused write completes with ``apb_pslverr`` when the core takes it, and leaves the pointer unchanged.
      - run ``regs``
    * - S3
      - Separate priority per busy phase broke the five-grant bound: a port could lose five grants in each phase while eligible in both.

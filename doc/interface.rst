@@ -65,24 +65,29 @@ The partitions take the core reset one edge after the top logic, through a regis
 
 Minimum length.
 ``core_rst_n`` must stay low for at least 4 rising edges of ``core_clk``, and ``apb_rst_n`` for at least 4 rising edges of ``apb_clk``.
-The synchronous reset needs one edge with every clock gate open, and each gate's enable is forced on from the first cycle of reset, so two edges would do.
-The margin covers the synchronizer's uncertain edge and lets the APB handshake settle (see below).
+The synchronous reset needs one edge with the clock gate of every reset flip-flop open, and each such gate's enable is forced on from the first cycle of reset, so two edges would do.
+The margin covers the synchronizer's uncertain edge.
+An APB reset of that length also clears the core side of the register handshake before the APB logic leaves reset, so the first transfer after it starts a new handshake.
 
 What a core reset does.
 
 - ``req_ready`` and ``s_axis_tready`` fall at the edge at which the top logic enters reset and rise at the edge at which it leaves reset, so the first transfer can be at the following edge.
-- Queued and in-flight requests are dropped. No ``rsp_valid`` is driven from the edge at which the top logic enters reset. A request accepted before that edge may be answered if its response edge comes first.
+- Queued and in-flight requests are dropped. No ``rsp_valid`` is driven from the edge at which the top logic enters reset. A request accepted before that edge is answered if its response edge comes first.
 - The stripe pointer, the row counter, the loaded-stripe count and the error flag return to 0. The arbitration order of every bank returns to port order (port 0 first).
 - SRAM contents are kept. A plane write whose edge is at or after the edge at which the partition enters reset (one edge after the top logic) is dropped, and none happens while the partition is in reset, so a stripe that was cut short keeps exactly the rows written before that edge.
 - The first beat after reset is beat 0 of the stripe that the pointer names (stripe 0, unless software writes a start value).
-- An APB transfer to a core register that is in progress waits and completes after the core leaves reset, as described under the register file.
-  If the core had already taken the request when the reset came, the transfer can complete with the result taken before the reset, and a start value written then is undone by the reset.
+- A core reset that meets a transfer to a core register lets it complete with the result of the take before the reset or of one take after it, and its status and data always match the take whose effect stands.
+  A transfer that the core has not yet taken waits and is taken once after the core logic leaves reset.
+  A start value accepted before the reset is undone by the reset, and one refused before it is never applied.
 
 What an APB reset does.
 
-- An APB transfer in progress ends without completing (``apb_pready`` stays low while the APB logic is in reset).
+- A transfer may still complete until the APB logic enters reset. The master may end it at any time once ``apb_rst_n`` is low, and it then never completes. ``apb_pready`` stays low while the APB logic is in reset.
 - A write to a core register that had already reached the core has taken effect, and one that had not has not. Both outcomes are allowed. The software must read the register back after an APB reset.
 - The core side is not disturbed: ingest, requests and responses go on.
+
+After ``apb_rst_n`` rises, the first setup phase must be sampled no earlier than the fourth rising edge of ``apb_clk``.
+A transfer begun earlier never completes.
 
 Ingest
 ------
@@ -135,8 +140,8 @@ A ``tlast`` on a beat other than beat 134, or a beat 134 without ``tlast``, sets
 The pointer still advances only on ``tlast``, so a stripe with a late ``tlast`` keeps its bank until ``tlast`` comes, and one with an early ``tlast`` is left incomplete.
 
 Loaded-stripe count.
-``LOADED.count`` increments at the edge at which the horizontal and diagonal words of row 127 are written, which is edge ``T+8`` for a beat 134 accepted at ``T``.
-A read of the stripe whose response appears at edge ``T+11`` or later returns new words in every plane.
+``LOADED.count`` increments at the edge at which the horizontal and diagonal words of row 127 are written, which is edge ``T + 2 + WRITE_LEAD`` for a beat 134 accepted at ``T`` (``T+8`` at a ``FILTER_WIDTH`` of 8).
+A read of the stripe whose response appears at edge ``T + 5 + WRITE_LEAD`` or later returns new words in every plane (``T+11`` at a ``FILTER_WIDTH`` of 8).
 
 Requester ports
 ---------------
@@ -182,6 +187,7 @@ The bank of an address is ``addr[9:7]``.
 ``req_ready`` is a registered output and does not depend on ``req_valid`` in the same cycle.
 It is high when the core logic is out of reset and the port holds fewer than ``QUEUE_DEPTH`` requests that have not been granted.
 Each port accepts at most one request per cycle.
+A request that has not been accepted may be withdrawn or changed.
 
 Responses.
 Each accepted request gets exactly one response, unless a core reset intervenes.
@@ -232,15 +238,15 @@ Collisions and their outcomes
    * - a read of a stripe being reloaded
      - each row returns the old stripe's word before its write edge and the new one after; the loaded-stripe count tells when the whole stripe is new
    * - row 127 read at the ``tlast`` boundary
-     - new data only if its access edge is after ``T+7`` (integer, vertical) or ``T+8`` (horizontal, diagonal)
+     - new data only if its access edge is after ``T + 1 + WRITE_LEAD`` (integer, vertical) or ``T + 2 + WRITE_LEAD`` (horizontal, diagonal), ``T+7`` or ``T+8`` at a ``FILTER_WIDTH`` of 8
    * - a beat and a start-value write in one cycle
      - the beat wins, and the write is refused with ``apb_pslverr``
    * - an APB transfer to a core register during a core reset
      - the transfer waits and completes after the reset; a write then takes effect, and a read returns the value after the reset
    * - a core reset just after the core took an APB request
-     - the transfer can complete with the result taken before the reset, and the reset then returns the pointer to 0. If the APB side has not taken the acknowledge before the reset, the core takes the request again after the reset, as in the row above
+     - the transfer completes with the result of that take, and the reset then returns the pointer to 0; the request is not taken again
    * - an APB reset during a transfer to a core register
-     - the transfer never completes; a write may or may not have taken effect
+     - the transfer completes only if it does so before the APB logic enters reset; a write may or may not have taken effect
 
 Register file
 -------------
@@ -300,7 +306,7 @@ The register file is an APB3 slave on ``apb_clk``.
      - ``ID``
      - RO
      - APB
-     - 0x52495318 (constant)
+     - 0x524953, 1 and ``FILTER_WIDTH`` (0x52495318 at a ``FILTER_WIDTH`` of 8)
      - [31:8] 0x524953, [7:4] version 1, [3:0] ``FILTER_WIDTH``
    * - 0x004
      - ``STRIPE``
@@ -329,10 +335,10 @@ An access to another offset, and a write to ``ID`` or ``LOADED``, completes at o
 
 Core registers.
 An access to ``STRIPE``, ``LOADED`` or ``ERROR`` is carried to ``core_clk`` by a four-phase request and acknowledge, with the address and write data held steady on the APB side and the read data and status held steady on the core side.
-``apb_pready`` stays low until the acknowledge returns, which takes 2 to 3 core cycles and 2 to 3 APB cycles, so such a transfer has about 3 to 4 wait states.
+``apb_pready`` stays low until the acknowledge returns, which takes 2 to 3 core cycles and 2 to 3 APB cycles, so such a transfer has 3 or 4 wait states outside a core reset.
 The core side reads the register at the edge at which it takes the request, and a write takes effect at that edge.
 The next request is raised only after the previous acknowledge has fallen.
-The core side takes a request only while ``apb_rst_n`` is high at its pin, and the APB side takes an acknowledge only while ``core_rst_n`` is high at its pin, each pin synchronized in the taking domain.
+The core side takes a request only while ``apb_rst_n`` is high at its pin and the core logic is out of reset, and the APB side takes an acknowledge only while ``core_rst_n`` is high at its pin, each pin synchronized in the taking domain.
 Before a domain's reset has acted its flops hold any value, so this keeps such a domain from starting or ending a transfer.
 
 Start value.

@@ -234,8 +234,12 @@ Each is synchronized by two flip-flops in its own domain and applied synchronous
 In test mode (``scan_mode``) the pin drives the logic directly.
 The top registers the core reset once per partition on its way out, so a partition enters and leaves reset one edge after the top.
 
-Every clock-gate enable is forced on while its domain is in reset, because a synchronous reset cannot reach flops behind a closed gate.
-One edge with the gates open is enough, and the minimum length of 4 edges of each domain's clock also covers the synchronizer's uncertain edge and the APB handshake (see the interface specification, section Clocks and resets).
+Every clock gate in front of reset flops has its enable forced on while its domain is in reset, because a synchronous reset cannot reach flops behind a closed gate.
+One edge with the gates open is enough, and the minimum length of 4 edges of each domain's clock also covers the synchronizer's uncertain edge (see the interface specification, section Clocks and resets).
+
+The register handshake is cleared by the APB reset alone, seen in the core through its own synchronizer.
+A core reset leaves the core side's acknowledge and response registers as they are and only holds off the next take, so a request taken before the reset completes with that take's result and is never taken twice.
+The response registers have no reset and are loaded only at a take, because the APB side can read them at any edge from the take until the request falls.
 
 Floorplan
 ---------
