@@ -70,7 +70,8 @@
       "+test=loading_reads",
       "+test=fairness",
       "+test=boundary",
-      "+test=regs"
+      "+test=regs",
+      "+test=reg_reset"
     ],
     "timescale": "1ns/1ps"
   },

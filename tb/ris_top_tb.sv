@@ -2278,6 +2278,356 @@ module ris_top_tb;
     drain();
   endtask
 
+  // RUN: REGISTER TRANSFERS ACROSS RESETS
+  localparam int KIND_REFUSED = 0;                          // start value written in mid-stripe
+  localparam int KIND_ACCEPTED = 1;                         // start value written while idle
+  localparam int KIND_READ = 2;
+  localparam int KINDS = 3;
+  localparam int CASE_START_VALUE = 12;
+  localparam int REFUSED_BEFORE = 5;                        // pointer before a start value write
+  localparam int READ_BEFORE = 9;
+  localparam real EDGE_CLEARANCE_NS = 0.03;
+  localparam real FIRST_OFFSET_NS = -6.0;                   // reset fall relative to the setup edge
+  localparam real LAST_OFFSET_NS = 72.0;
+  localparam real FINE_STEP_NS = 0.25;
+  localparam real COARSE_STEP_NS = 0.7;
+  localparam int TRANSFER_EDGES_BOUND = 40;
+
+  localparam int FAULT_STATUS_ONLY = 0;
+  localparam int FAULT_TAKEN_TWICE = 1;
+  localparam int FAULT_READ_AFTER_TAKE = 2;
+  localparam int FAULT_NO_SUCH_TAKE = 3;
+  localparam int FAULT_NOT_COMPLETED = 4;
+  localparam int FAULT_VALUE = 5;
+  localparam int FAULT_READ_BACK = 6;
+  localparam int FAULTS = 7;
+
+  real core_rise_time;
+  real core_rise_period;
+  int case_count;
+  int case_failures;
+  int case_before [KINDS];
+  int case_after [KINDS];
+  int case_cut [KINDS];
+  int case_faults [KINDS][FAULTS];
+
+  always @(posedge core_clk) begin
+    core_rise_period = $realtime - core_rise_time;
+    core_rise_time = $realtime;
+  end
+
+  function automatic string kind_name(input int kind);
+    case (kind)
+      KIND_REFUSED: return "refused STRIPE write";
+      KIND_ACCEPTED: return "accepted STRIPE write";
+      default: return "STRIPE read";
+    endcase
+  endfunction
+
+  function automatic string fault_name(input int fault);
+    case (fault)
+      FAULT_STATUS_ONLY: return "completed without pslverr but the pointer was not set";
+      FAULT_TAKEN_TWICE: return "taken before the reset and again after it";
+      FAULT_READ_AFTER_TAKE: return "returned the value after the reset though the core took it before";
+      FAULT_NO_SUCH_TAKE: return "result of a take that the timing rules out";
+      FAULT_NOT_COMPLETED: return "never completed";
+      FAULT_VALUE: return "status or value of no take";
+      default: return "STRIPE read back failed";
+    endcase
+  endfunction
+
+  // A pin that changes at a rising edge of either clock would race it, so the change moves past the edge.
+  function automatic real clear_of_edges(input real target);
+    real moved;
+    real core_phase;
+    real apb_phase;
+    real apb_first;
+    moved = target;
+    apb_first = APB_PHASE_NS + APB_HALF_NS;
+    for (int i = 0; i < 8; i++) begin
+      core_phase = moved - core_rise_time - core_rise_period * $floor((moved - core_rise_time) / core_rise_period);
+      apb_phase = moved - apb_first - 2.0 * APB_HALF_NS * $floor((moved - apb_first) / (2.0 * APB_HALF_NS));
+      if (core_phase > EDGE_CLEARANCE_NS && core_phase < core_rise_period - EDGE_CLEARANCE_NS
+          && apb_phase > EDGE_CLEARANCE_NS && apb_phase < 2.0 * APB_HALF_NS - EDGE_CLEARANCE_NS)
+        break;
+      moved += 2.5 * EDGE_CLEARANCE_NS;
+    end
+    return moved;
+  endfunction
+
+  task automatic apb_wait_done(input int most_edges, output bit done, inout int done_edge);
+    int guard;
+    guard = 0;
+    while (apb_busy && guard < most_edges) begin
+      @(apb_tick);
+      guard++;
+    end
+    done = apb_finished;
+    if (done && done_edge < 0)
+      done_edge = apb_edge;
+    if (apb_busy) begin
+      apb_abort = 1'b1;
+      @(apb_tick);
+    end
+  endtask
+
+  task automatic reset_case(input int kind, input int core_length, input int apb_length, input real offset);
+    real setup_time;
+    real fall_time;
+    real take_latest;
+    real block_time;
+    int done_apb_edge;
+    int entry_apb_edge;
+    int release_apb_edge;
+    int setup_apb_edge;
+    int setup_core_edge;
+    bit completed;
+    bit slverr;
+    logic [31:0] data;
+    bit before_possible;
+    bit before_certain;
+    bit after_possible;
+    bit read_back_done;
+    bit read_back_error;
+    int read_back_edge;
+    logic [31:0] read_back;
+    int pointer;
+    int outcome;                                            // 0 take before, 1 take after, 2 cut
+    int fault;
+    string where;
+    string seen;
+
+    // starting state
+    wait_ingest_idle();
+    set_start(kind == KIND_READ ? READ_BEFORE : REFUSED_BEFORE);
+    if (kind == KIND_REFUSED) begin
+      load_stripes(1);
+      wait_beat_index(2);
+    end
+
+    // transfer and reset pins
+    @(apb_tick);
+    apb_begin(kind != KIND_READ, REG_STRIPE, 32'(CASE_START_VALUE));
+    setup_time = $realtime + 4.0 * APB_HALF_NS;
+    fall_time = clear_of_edges(setup_time + offset);
+    done_apb_edge = -1;
+    while ($realtime + 2.0 * APB_HALF_NS < fall_time) begin
+      @(apb_tick);
+      if (apb_finished && done_apb_edge < 0)
+        done_apb_edge = apb_edge;
+    end
+    #(fall_time - $realtime);
+    ingest_pause = 1'b1;
+    core_rst_n = 1'b0;
+    core_fall_edge = core_edge;
+    core_rise_planned = core_edge + core_length;
+    core_rise_done = 1'b0;
+    core_entry_edge = -1;
+    core_fall_pending = 1'b1;
+    if (apb_length > 0)
+      apb_reset_fall_here();
+
+    entry_apb_edge = -1;
+    release_apb_edge = -1;
+    read_back_edge = -1;
+    block_time = 0.0;
+    completed = 1'b0;
+    fork
+      // The core takes nothing from its reset entry, or from two edges after the fall of apb_rst_n.
+      begin
+        while (core_edge < core_fall_edge + (apb_length > 0 ? 2 : 3))
+          @(core_tick);
+        block_time = $realtime;
+        while (core_edge < core_fall_edge + 3)
+          @(core_tick);
+        entry_apb_edge = apb_edge;
+      end
+      begin
+        core_reset_rise();
+        ingest_abort = 1'b1;
+        stripes_to_send = 0;
+        ingest_pause = 1'b0;
+        while (core_edge < core_rise_edge + 3)
+          @(core_tick);
+        release_apb_edge = apb_edge;
+      end
+      begin
+        if (apb_length > 0)
+          apb_reset_rise(apb_length);
+      end
+      begin
+        // The APB logic is in reset by the fourth edge after the fall, so psel drops right after it.
+        if (apb_length > 0) begin
+          while (apb_busy && apb_edge < apb_fall_edge + 3)
+            @(apb_tick);
+          if (apb_busy)
+            apb_abort = 1'b1;
+        end
+        apb_wait_done(TRANSFER_EDGES_BOUND, completed, done_apb_edge);
+      end
+    join
+    slverr = apb_error;
+    data = apb_result;
+    setup_apb_edge = apb_setup_apb_edge;
+    setup_core_edge = apb_setup_core_edge;
+
+    // TAKE WINDOWS
+    // The request rises at the setup edge or the next apb_clk edge, since the slowest round trip of three core and
+    // three apb_clk cycles must fit in four wait states, and the core takes it two or three core edges later.
+    // Its acknowledge needs two apb_clk edges to complete the transfer.
+    take_latest = setup_time + 2.0 * APB_HALF_NS + 3.0 * core_rise_period;
+    before_possible = setup_core_edge + 2 <= core_fall_edge + 3;
+    before_certain = block_time > take_latest + EDGE_CLEARANCE_NS;
+    after_possible = completed && done_apb_edge >= release_apb_edge + 2;
+
+    // read back
+    if (apb_length > 0)
+      while (apb_edge < apb_rise_edge + 2)
+        @(apb_tick);
+    apb_begin(1'b0, REG_STRIPE, 32'd0);
+    apb_wait_done(TRANSFER_EDGES_BOUND, read_back_done, read_back_edge);
+    read_back = apb_result;
+    read_back_error = apb_error;
+    if (apb_length > 0 && apb_setup_apb_edge < apb_rise_edge + 4)
+      report_error($sformatf("bench: read back set up at apb edge %0d, pin rose after edge %0d", apb_setup_apb_edge, apb_rise_edge));
+    pointer = int'(read_back[3:0]);
+
+    // judgement
+    outcome = -1;
+    fault = -1;
+    if (!read_back_done || read_back_error || read_back != (32'h100 | 32'(pointer))) begin
+      fault = FAULT_READ_BACK;
+    end else if (!completed) begin
+      outcome = 2;
+      if (apb_length == 0)
+        fault = FAULT_NOT_COMPLETED;
+      else if (pointer != 0 && (kind == KIND_READ || pointer != CASE_START_VALUE))
+        fault = FAULT_VALUE;
+    end else begin
+      case (kind)
+        KIND_REFUSED:
+          if (slverr && pointer == 0)
+            outcome = 0;
+          else if (!slverr && pointer == CASE_START_VALUE)
+            outcome = 1;
+          else if (!slverr && pointer == 0)
+            fault = FAULT_STATUS_ONLY;
+          else if (slverr && pointer == CASE_START_VALUE)
+            fault = FAULT_TAKEN_TWICE;
+          else
+            fault = FAULT_VALUE;
+        KIND_ACCEPTED:
+          if (!slverr && pointer == 0)
+            outcome = 0;
+          else if (!slverr && pointer == CASE_START_VALUE)
+            outcome = 1;
+          else
+            fault = FAULT_VALUE;
+        default:
+          if (!slverr && pointer == 0 && data == (32'h100 | 32'(READ_BEFORE)))
+            outcome = 0;
+          else if (!slverr && pointer == 0 && data == 32'h100)
+            outcome = 1;
+          else
+            fault = FAULT_VALUE;
+      endcase
+      if (outcome == 0 && !before_possible)
+        fault = FAULT_NO_SUCH_TAKE;
+      if (outcome == 1 && (before_certain || !after_possible)) begin
+        if (!before_possible)
+          fault = FAULT_NO_SUCH_TAKE;
+        else if (kind == KIND_READ)
+          fault = FAULT_READ_AFTER_TAKE;
+        else
+          fault = FAULT_TAKEN_TWICE;
+      end
+    end
+
+    // record
+    case_count++;
+    if (fault >= 0) begin
+      case_failures++;
+      case_faults[kind][fault]++;
+      where = $sformatf("%s, core reset %0d edges", kind_name(kind), core_length);
+      if (apb_length > 0)
+        where = $sformatf("%s and APB reset %0d edges", where, apb_length);
+      if (completed)
+        seen = $sformatf("completed at apb edge %0d with pslverr %0d prdata %h", done_apb_edge, slverr, data);
+      else
+        seen = "not completed";
+      seen = $sformatf("%s, setup at apb edge %0d, core logic in reset from apb edge %0d to %0d",
+                       seen, setup_apb_edge, entry_apb_edge, release_apb_edge);
+      if (read_back_done)
+        seen = $sformatf("%s, STRIPE read back %h pslverr %0d", seen, read_back, read_back_error);
+      else
+        seen = $sformatf("%s, STRIPE read back never completed", seen);
+      report_error($sformatf("%s, offset %0.2f ns: %s (%s)", where, offset, fault_name(fault), seen));
+    end else if (outcome == 0) begin
+      case_before[kind]++;
+    end else if (outcome == 1) begin
+      case_after[kind]++;
+    end else begin
+      case_cut[kind]++;
+    end
+    if (read_back_done)
+      stripe_pointer = pointer;
+  endtask
+
+  task automatic run_reg_reset();
+    int core_lengths [6];
+    int pair_core [4];
+    int pair_apb [4];
+    real step;
+    watchdog_edges = 2000000;
+    core_lengths = '{4, 5, 8, 12, 20, 40};
+    pair_core = '{4, 8, 20, 40};
+    pair_apb = '{4, 4, 6, 10};
+    case_count = 0;
+    case_failures = 0;
+    for (int kind = 0; kind < KINDS; kind++) begin
+      case_before[kind] = 0;
+      case_after[kind] = 0;
+      case_cut[kind] = 0;
+      for (int fault = 0; fault < FAULTS; fault++)
+        case_faults[kind][fault] = 0;
+    end
+
+    // The minimum lengths get the fine step, the others one still shorter than a core cycle.
+    for (int kind = 0; kind < KINDS; kind++) begin
+      foreach (core_lengths[i]) begin
+        step = i == 0 ? FINE_STEP_NS : COARSE_STEP_NS;
+        for (real offset = FIRST_OFFSET_NS; offset <= LAST_OFFSET_NS; offset += step)
+          reset_case(kind, core_lengths[i], 0, offset);
+      end
+      foreach (pair_core[i]) begin
+        step = i == 0 ? FINE_STEP_NS : COARSE_STEP_NS;
+        for (real offset = FIRST_OFFSET_NS; offset <= LAST_OFFSET_NS; offset += step)
+          reset_case(kind, pair_core[i], pair_apb[i], offset);
+      end
+    end
+
+    // summary
+    for (int kind = 0; kind < KINDS; kind++) begin
+      $display("%s: take before the reset %0d, one take after it %0d, cut by the APB reset %0d", kind_name(kind),
+               case_before[kind], case_after[kind], case_cut[kind]);
+      for (int fault = 0; fault < FAULTS; fault++)
+        if (case_faults[kind][fault] > 0)
+          $display("%s: %0d cases %s", kind_name(kind), case_faults[kind][fault], fault_name(fault));
+      if (case_before[kind] == 0 || case_after[kind] == 0 || case_cut[kind] == 0)
+        report_error($sformatf("the sweep of the %s did not reach every outcome", kind_name(kind)));
+    end
+    $display("FIGURE reset_cases %0d", case_count);
+    $display("FIGURE reset_cases_failed %0d", case_failures);
+
+    // the ingest after the last reset
+    wait_ingest_idle();
+    set_start(0);
+    load_stripes(1);
+    wait_ingest_idle();
+    apb_expect(REG_LOADED, 32'd1);
+    apb_expect(REG_STRIPE, 32'h101);
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -2303,6 +2653,7 @@ module ris_top_tb;
       "fairness": run_fairness();
       "boundary": run_boundary();
       "regs": run_regs();
+      "reg_reset": run_reg_reset();
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
 

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/tb}
 mkdir -p "$build"
 
-runs=(workload stripe_order model core_reset apb_reset both_resets idle loading_reads fairness boundary regs)
+runs=(workload stripe_order model core_reset apb_reset both_resets idle loading_reads fairness boundary regs reg_reset)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
