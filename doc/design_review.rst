@@ -26,7 +26,7 @@ First review
      - With the stripe pointer on ``apb_clk``, the first beats of stripe 6 went to bank 5 as first beats and overwrote stripe 5, because the pointer took 24 to 36 core cycles to return. An APB reset alone also moved the pointer in mid-stripe.
      - high
      - The pointer lives in the ingest on ``core_clk``, advances on the ``tlast`` handshake and is reset only by the core reset. APB reads it and writes a start value through a handshake, only while the ingest is idle.
-     - runs ``boundary``, ``apb_reset``, ``core_reset``
+     - runs ``boundary``, ``apb_reset``, ``core_reset``; core resets alone and with the APB reset in every phase of a ``STRIPE`` write or read, run ``reg_reset``
    * - R3
      - Synchronous reset cannot reach flops behind a gate whose enable register is reset to 0. From a random start they keep stale busy or write strobes, and the first read after reset is masked for ever.
      - high

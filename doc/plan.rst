@@ -297,7 +297,14 @@ Clock tree and gating
 ``core_clk`` enters at the west edge of the spine and runs to the spine centre, and an H-tree along the spine feeds a tap at the centre of each column of two partitions.
 Each tap drives the clock pins of the north and south partition of its column and the top's flops near it.
 Every partition has the same insertion delay, read from its timing view, and the top balances its own flops against it.
-Skew across the hierarchy must stay within 100 ps, measured by the project's flat-timing script.
+Skew across the hierarchy must stay within 100 ps, measured by the project's flat-timing script over every clock pin of the clock, the SRAMs' included.
+
+Inside a partition the tree builder would give the four SRAMs a macro tree of their own, arriving well before the registers.
+Their clock pins are therefore taken off the clock before the tree is built and hung afterwards on the nearest tree net that feeds clock gates.
+There they would still be clocked a gate and its subtree ahead of the registers: 136.0 to 223.7 ps from the partition's clock port at SS, against 260.2 to 344.0 ps for its registers (run R28, placed, after repair), which alone spreads the arrivals across the hierarchy well over the limit.
+Each SRAM's branch therefore takes clock buffers (``BUFx12f``), one a pass, until its late arrival at the slow corner reaches the median of the registers' late arrivals.
+In run R29, 30 buffers bring the four SRAMs to 310.8 to 317.9 ps against a median of 312.2 ps.
+The SRAM read paths keep about 400 ps of setup at SS, and hold repair takes up the later capture at the SRAM inputs with 11,011 hold buffers in place of 8,780 (runs R29 and R28, after the tree).
 
 The tree builder closes a branch once it holds 15 sinks, however far apart they lie.
 Along the spine it clustered clock gates and partitions four to a buffer within 338 um, and the corner partitions' clock pins hung 125 um from their buffer with 330 ps of slew, against the 60 ps limit (run R10).
