@@ -111,6 +111,7 @@ Clocks and resets
 
 ``core_clk`` runs at 946.9 ps (1,056 MHz) in functional mode and 10 ns in the scan modes, and ``apb_clk`` at 10 ns, asynchronous to it in every mode.
 Inside the block the clock reaches the registers of both levels 687.0 to 786.0 ps after the ``core_clk`` pin at SS, so the chip's tree sees a block whose insertion delay is about 0.74 ns.
+The partitions' SRAM clock pins arrive earlier, from 641.3 ps or before, so the skew over every clock pin of the block is at least 144.7 ps at SS, over the specification's 100 ps (see the open items).
 The Liberty views carry that delay in their clock-to-output and check arcs.
 
 Both resets are asynchronous and active low at the pins, and each must be held for at least four rising edges of its clock.
@@ -302,4 +303,6 @@ Estimates and open items
 
 - Every SRAM figure rests on the kit's typical-only SRAM view, which the SDCs derate by 10%. SRAM timing and power are therefore estimates.
 - Sign-off reads DRC at the top only in the deck's sampled windows (398 of 1,988).
+- Skew across the hierarchy misses the 100 ps limit: each partition clocks its SRAMs about 107 ps ahead of its median register, which puts the skew over every clock pin at 144.7 ps or more at SS (81.3 ps or more at FF). SRAM capture and launch are timed with those arrivals in every figure here.
+- A core reset that meets a transfer to a core register can end it with a status or read data that no take gave, or let the core take a write twice. The interface specification describes the repaired behaviour, which this release's layout does not have.
 - The hold margins above are a few picoseconds, and the chip's clock tree must not add skew between the ``core_clk`` pins of one block.

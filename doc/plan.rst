@@ -362,17 +362,21 @@ Partition pins are read at the input of each partition's root buffer (``u_bankN/
      - 733.3 to 786.0 (spread 52.7)
      - 428.7 to 467.8 (spread 39.0)
    * - ``core_clk`` pin to every register of both levels
-     - 687.0 to 786.0 (skew 99.0)
-     - 415.7 to 504.7 (skew 89.1)
+     - 687.0 to 786.0 (spread 99.0)
+     - 415.7 to 504.7 (spread 89.1)
+   * - ``core_clk`` pin to every clock pin, the SRAMs' included
+     - 641.3 or earlier to 786.0 (skew at least 144.7)
+     - 423.4 or earlier to 504.7 (skew at least 81.3)
 
 The eight partitions agree to within 3 ps in their own trees, and one partition's own spread (83.6 ps at SS) takes most of the 100 ps limit.
+In this layout the SRAM clock pins hang on the root net that feeds the clock gates, about 107 ps at SS ahead of the median register, so at least two SRAMs in each partition arrive by 641.3 ps at SS (the latest partition pin, 481.5 ps, plus the largest SRAM median, 159.8 ps), and the skew counted over every clock pin is at least 144.7 ps at SS: the 100 ps limit is missed.
+The partition flow now pads each SRAM's branch to the median of its registers (Clock tree and gating above); on the routed top of run R29, before its ECO, the SRAMs arrived at 718.9 to 760.8 ps at SS and 438.4 to 485.6 ps at FF, inside the registers' 662.9 to 781.0 ps and 400.8 to 497.6 ps.
 The late derate stretches the whole spread, which adds about 4.7 ps at SS and 4.3 ps at FF to the skew.
 
 At SS the latest registers are now the top's: the response registers of port 2 (``g_port[2].u_port/rsp_data``) at 786.0 ps, 10 ps after the latest partition register.
-Run R25, on the same placement and tree before the new power grid, read them at 772.0 ps and the skew as 93.7 ps.
+Run R25, on the same placement and tree before the new power grid, read them at 772.0 ps and the spread of the registers as 93.7 ps.
 The ECO after routing chooses the flavour of the clock buffers from its own extraction, which the denser M8 above the M7 wires changed, and its trades left that branch later (run R27).
-Without the top's registers the skew at SS would be 90.2 ps, so a faster flavour on the buffer above those registers is the cheap cause to take in the next rebuild.
-We have not changed the tree in this release, because the limit is met.
+Without the top's registers the spread of the registers at SS would be 90.2 ps, so a faster flavour on the buffer above those registers is the cheap cause to take.
 
 The paths that cross the hierarchy part from each other close to the root (``clkbuf_0_core_clk`` or the first wire buffer after it), so nearly the whole tree is uncommon.
 The uncommon clock delay of a launch and a capture together is about 1,100 ps at SS and 650 ps at FF, and the derate on it costs 54 to 58 ps of hold at SS and 31 to 34 ps at FF, after 9 to 26 ps of common-path credit (run R25).
@@ -424,6 +428,8 @@ Both levels were taken to a routed GDS on it (runs R06 and R09).
 The only RTL change that those runs called for is a reset guard on the partition's simulation assertion, which adds no logic, and its reason is the failing gate-level runs of R09.
 It was made at commit ``bf7791f``, and the assertion now waits until the partition has seen its reset. Commit ``74d7645`` moved the start value of that guard's flag into an initial statement, which the unit bench's lint wants, so ``rtl/ris_bank.sv`` differs from ``fadb6d4`` in simulation-only code.
 Any later RTL change needs a reason from a report, a review or a failing test.
+One such change touches logic: commit ``d160189`` repairs the register handshake across a core reset in ``ris_regs_core``, whose failing test is the top bench's run ``reg_reset``.
+It changes only the top, and no layout with it has been signed off yet (runs R28 and R29).
 
 The outlines that the 52% starting utilization and the floorplan give are these:
 
@@ -477,7 +483,7 @@ The partitions are tested where they stand, inside the top.
 The sign-off command covers function, timing, layout, power and drop at each level.
 Our own checks, run by ``make signoff`` after it, cover what it does not measure:
 
-- flat timing of both final netlists with each level's extraction, in every mode at SS and FF, with skew across the hierarchy at the registers of both levels;
+- flat timing of both final netlists with each level's extraction, in every mode at SS and FF, with skew across the hierarchy over every clock pin of both levels, the SRAMs' included;
 - a four-state reset simulation in Icarus of the RTL and of the final netlists, in which no control output may be unknown after reset;
 - the cell-list and SLVT audit of both final netlists;
 - the share of flops behind clock gates, and the idle-to-full standard-cell power ratio from the idle and workload runs;

@@ -9,7 +9,7 @@ It is built on ASAP7 as eight hardened partitions (`ris_bank`, four 256x128 SRAM
 ## Release 1.0
 
 Release 1.0 is commit `da73a36`, as built by run R27: `make -j2 signoff` and `make handoff` from a clean clone with an empty home folder, in 3 h 46 min and 1 min.
-Both levels are signed off. The full `signoff run` of each ends in SIGNOFF PASS, and every one of the project's own checks passes on the same layout:
+The full `signoff run` of each level ends in SIGNOFF PASS:
 
 ```
 SIGNOFF PASS ris_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -17,8 +17,13 @@ SIGNOFF PASS ris_top: 29 passed; not applicable: frozen, antenna, rebuilt, fault
 ```
 
 The release bars (`signoff run --release`, with its own output folder for each level) pass on the same build: SIGNOFF PASS for `ris_bank` with 29 checks passed and for `ris_top` with 30.
-Layout pictures are in `runs/`. The top's routed picture is R27's, and its placed picture is R25's, which R27 placed identically. The partition's pictures are from R06, whose partition every later run, R27 included, rebuilt byte for byte. The top's grid over a partition before and after the change is in `runs/r26_grid_r25.png` and `runs/r27_grid.png`.
-The RTL is frozen at commit `fadb6d4` (see the plan, RTL freeze). `doc/release.rst` says what the release holds, and [runs/runs.rst](runs/runs.rst) lists every run with its commit.
+Layout pictures are in `runs/`. The top's routed picture is R27's, and its placed picture is R25's, which R27 placed identically. The partition's pictures are from R06, whose partition every later run, R27 included, rebuilt byte for byte. The top's grid over a partition before and after the change is in `runs/r26_grid_r25.png` and `runs/r27_grid.png`. The partition of the head of `main`, with its SRAM branches balanced, is in `runs/r29_ris_bank_routed.png` (R29).
+The project's own checks passed on the same layout when they counted skew across the hierarchy at the registers alone. Counted over every clock pin, as the flat-timing script now does, the partitions' SRAM clock pins arrive ahead of the registers and the skew is at least 144.7 ps at SS, against 100 ps: release 1.0 misses the skew limit (R27's clock budget in the plan).
+Release 1.0 also returns a wrong status or read data, or takes a write twice, when a core reset meets a transfer to a core register (see the interface specification, What a core reset does).
+
+The head of `main` repairs the register handshake (commit `d160189`, with the bench run `reg_reset`) and balances each partition's SRAM clock branches to the median arrival of its registers (commit `b2667d6`). It is not signed off: run R29 built it through the partition's SIGNOFF PASS and the top's detailed routing, and stopped in the top's ECO, whose plan ended at -45.9 ps of setup on a scan input's wire into a partition (R28 and R29 under Known weaknesses below).
+
+The RTL was frozen at commit `fadb6d4`, and `d160189` is the one logic change since (see the plan, RTL freeze). `doc/release.rst` says what the release holds, and [runs/runs.rst](runs/runs.rst) lists every run with its commit.
 
 ## Targets and results
 
@@ -29,7 +34,7 @@ Every figure below comes from run R27 at commit `da73a36` unless another run is 
 | core clock, slow corner, partition | 946.9 ps | setup slack +25.6 ps after extraction, hold +12.6 ps at FF | R27 (R06 the same) |
 | core clock, slow corner, top | 946.9 ps | setup slack +10.1 ps after extraction, hold +5.5 ps at FF | R27 |
 | flat timing of both final netlists, every mode and corner | no violation | setup +14.8 ps and hold +11.7 ps at SS; hold +1.3 ps at FF | R27 |
-| clock skew across the hierarchy | at most 100 ps | 99.0 ps at SS, 89.1 ps at FF (flat timing of both final netlists); late arrivals 687.0 to 786.0 ps at SS | R27 |
+| clock skew across the hierarchy | at most 100 ps | **missed**: at least 144.7 ps at SS and 81.3 ps at FF over every clock pin, the 32 SRAM clock pins of the partitions included (late arrivals from 641.3 ps or earlier to 786.0 ps at SS); 99.0 and 89.1 ps over the registers alone (flat timing of both final netlists) | R27 |
 | port skew | ASAP7 5% of the period | partition 29.7 ps; top 24.7 ps | R27 |
 | clock-pin slew at TT | at most 60 ps | partition 47.1 ps; top 22.1 ps | R27 |
 | static IR drop, partition | at most 1.0% | 0.29% fed over its whole straps (sign-off); 0.39% fed only at the top's landing vias, worst of eight positions (own check) | R27 |
@@ -59,7 +64,9 @@ Figures marked as placed or synthesized are estimates before extraction, and eve
 - The sign-off command checks DRC at the top only in the deck's sampled windows (398 of 1,988 in each draw). R27's top passed the default draw, and five draws passed on the layout of R24 and R25, before the new grid.
 - The top's Liberty views give each input's setup and hold as tables over the input transition with the derates in them, except on the two resets, which keep OpenSTA's scalar without the derates, so chip timing must add its own margin on those (R23).
 - The partition's timing views take its clock as ideal at its pin, where the top delivers it with 25 to 38 ps of transition at SS (R25), and read the worst path into partition 3 about 4 ps worse than flat timing (R16).
-- Margins are thin where R27's ECO moved them: skew across the hierarchy is 99.0 ps at SS against 100 ps, because the response registers of port 2 arrive last, and the worst hold across the hierarchy in flat timing is 1.3 ps at FF. The plan's clock budget names the buffer flavour to change at the next rebuild.
+- Skew across the hierarchy misses its limit in release 1.0: at least 144.7 ps at SS over every clock pin, because each partition's SRAM clock pins hang ahead of its registers (R27). The registers alone spread over 99.0 ps at SS, because the response registers of port 2 arrive last, and the worst hold across the hierarchy in flat timing is 1.3 ps at FF. The item stands in `signoff/pending`.
+- Release 1.0 mishandles a core reset during a transfer to a core register: a refused `STRIPE` write can complete without `apb_pslverr`, a write can be taken twice, and a `STRIPE` read can return the reset value. The head of `main` repairs it; on the RTL of release 1.0 the bench run `reg_reset` fails 744 of its 4,566 cases.
+- The head of `main` has no signed-off layout. In run R29 the partition signed off with its SRAMs balanced (setup +40.1 ps, hold +6.9 ps), and on the routed top before the ECO the SRAM clock pins arrived inside the registers' range at SS and FF, but the top's ECO plan ended at -45.9 ps of setup: the last wires from the top's scan inputs to partition pins take about 98 ps with 300 to 400 ps of transition, over the 320 ps slew limit at four pins, and the apply session's router stopped with DRT-1231 on a net it had not touched. Run R28, on the repaired RTL with the old partition, shows the same kind of wire.
 - The command draws each partition's current at the midpoints of its M6 supply pins, so the top's worst drop lies at the centres of partitions 2 and 6, 6.1 um from the nearest M7 strap (R26). The grid meets the limit with M8 pairs every 5.4 um and seven rows of bumps, which the chip must provide as the integration notes give them.
 - The partition's own drop check loads each of its eight positions with the heaviest partition's activity (23.5 mW), against the 28.42 mW that the command counts (R27). The own power-ratio script reads the top's cells 1.4 mW above the command, which we have not traced (R26).
 - The ECO's marker check compares the router's markers after the ECO with those of the same router pass on the unchanged routed database; 467 markers appear in both and are not judged (R27).
