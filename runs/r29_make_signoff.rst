@@ -96,10 +96,12 @@ partition:
                          -36.5 1272.9   library setup time
                                  -45.9   slack (VIOLATED)
 
-The last wire to the partition pin takes 98.7 ps and arrives with 301 ps of transition, and four such pins exceed the
+The driver of that wire stands at x = 95.5 um, west of partition 0, and the pin of partition 1 at x = 322.0 um, so the
+wire runs about 227 um across partition 0 with no buffer. The last wire to the partition pin takes 98.7 ps and arrives with 301 ps of transition, and four such pins exceed the
 320 ps slew limit (``u_bank1/scan_in[13]`` at 397 ps). The partition's view now gives ``scan_in[11]`` about 28 ps
 more setup than R28's view at each transition, because its hold repair differs. R28's top, on the old partition, has
-the same kind of wire (``scan_in[123]`` into partition 5, 98.0 ps) and its plan ended at -14.0 ps.
+the same wire across partition 4 (``scan_in[123]`` into partition 5, driver at x = 91.0 um, pin at x = 319.0 um,
+98.0 ps) and its plan ended at -14.0 ps.
 
 Flat timing on the routed top before the ECO
 --------------------------------------------
@@ -124,5 +126,6 @@ What it decided
 
 - The SRAM balance does what it is for: the partition signs off and its SRAMs arrive among its registers. It stays in
   the flow.
-- The top cannot close until the scan inputs' last wires into the partitions are buffered before routing, and the
-  ECO's router must recover from DRT-1231 by routing the reported net's wires again. Neither is done yet.
+- The top cannot close until the scan inputs of partitions 1 and 5, which enter by their west edge, are buffered in
+  the channel beside those pins before routing, in place of one buffer west of partitions 0 and 4; and the ECO's
+  router must recover from DRT-1231 by routing the reported net's wires again. Neither is done yet.
