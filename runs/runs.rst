@@ -291,6 +291,16 @@ Commits behind each run: R01 the partition flow of ``fe75408``, on the partition
      - 0 (sampled windows at the top)
      - 2,458 (top)
      - ``r27_make_signoff.rst``
+   * - R28
+     - both
+     - ``make -j2 signoff`` from a clean checkout of ``3db339a``, the repaired register handshake on the old partition: partition SIGNOFF PASS; top SIGNOFF FAIL (setup, hold at FF, one short); flat timing fails on skew over every clock pin, 215.8 ps at SS
+     - +25.6 (partition, sign-off); -14.7 (top, sign-off)
+     - -14.7 (top, sign-off)
+     - +12.6 (partition, sign-off); -4.0 (top, sign-off)
+     - 0 (global routing)
+     - 1 short (top, sign-off)
+     - -
+     - ``r28_make_signoff.rst``
    * - R29
      - both
      - ``make -j2 signoff`` from a clean checkout of ``b2667d6``, the repaired register handshake and the SRAM branches padded to the registers' median: partition to GDS and SIGNOFF PASS; top to detailed routing; stopped in the top's ECO (DRT-1231 in the apply session); flat timing before the ECO puts the SRAM clock pins inside the registers' range

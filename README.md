@@ -66,7 +66,7 @@ Figures marked as placed or synthesized are estimates before extraction, and eve
 - The partition's timing views take its clock as ideal at its pin, where the top delivers it with 25 to 38 ps of transition at SS (R25), and read the worst path into partition 3 about 4 ps worse than flat timing (R16).
 - Skew across the hierarchy misses its limit in release 1.0: at least 144.7 ps at SS over every clock pin, because each partition's SRAM clock pins hang ahead of its registers (R27). The registers alone spread over 99.0 ps at SS, because the response registers of port 2 arrive last, and the worst hold across the hierarchy in flat timing is 1.3 ps at FF. The item stands in `signoff/pending`.
 - Release 1.0 mishandles a core reset during a transfer to a core register: a refused `STRIPE` write can complete without `apb_pslverr`, a write can be taken twice, and a `STRIPE` read can return the reset value. The head of `main` repairs it; on the RTL of release 1.0 the bench run `reg_reset` fails 744 of its 4,566 cases.
-- The head of `main` has no signed-off layout. In run R29 the partition signed off with its SRAMs balanced (setup +40.1 ps, hold +6.9 ps), and on the routed top before the ECO the SRAM clock pins arrived inside the registers' range at SS and FF, but the top's ECO plan ended at -45.9 ps of setup: the last wires from the top's scan inputs to partition pins take about 98 ps with 300 to 400 ps of transition, over the 320 ps slew limit at four pins, and the apply session's router stopped with DRT-1231 on a net it had not touched. Run R28, on the repaired RTL with the old partition, shows the same kind of wire.
+- The head of `main` has no signed-off layout. In run R29 the partition signed off with its SRAMs balanced (setup +40.1 ps, hold +6.9 ps), and on the routed top before the ECO the SRAM clock pins arrived inside the registers' range at SS and FF, but the top's ECO plan ended at -45.9 ps of setup: the last wires from the top's scan inputs to partition pins take about 98 ps with 300 to 400 ps of transition, over the 320 ps slew limit at four pins, and the apply session's router stopped with DRT-1231 on a net it had not touched. Run R28, on the repaired RTL with the old partition, shows the same kind of wire (-14.7 ps at sign-off, with a hold miss of 4.0 ps at FF and one short), and its flat timing reads 215.8 ps of skew at SS over every clock pin.
 - The command draws each partition's current at the midpoints of its M6 supply pins, so the top's worst drop lies at the centres of partitions 2 and 6, 6.1 um from the nearest M7 strap (R26). The grid meets the limit with M8 pairs every 5.4 um and seven rows of bumps, which the chip must provide as the integration notes give them.
 - The partition's own drop check loads each of its eight positions with the heaviest partition's activity (23.5 mW), against the 28.42 mW that the command counts (R27). The own power-ratio script reads the top's cells 1.4 mW above the command, which we have not traced (R26).
 - The ECO's marker check compares the router's markers after the ECO with those of the same router pass on the unchanged routed database; 467 markers appear in both and are not judged (R27).
