@@ -297,7 +297,7 @@ Commits behind each run: R01 the partition flow of ``fe75408``, on the partition
      - +25.6 (partition, sign-off); -14.7 (top, sign-off)
      - -14.7 (top, sign-off)
      - +12.6 (partition, sign-off); -4.0 (top, sign-off)
-     - 0 (global routing)
+     - -
      - 1 short (top, sign-off)
      - -
      - ``r28_make_signoff.rst``
