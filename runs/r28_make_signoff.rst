@@ -30,3 +30,7 @@ What it decided
 - The repaired RTL passes the top's function checks in sign-off (bench, coverage, mutants, gate-level runs).
 - The top needs the scan inputs of partitions 1 and 5 buffered before routing, as R29 records, before any layout of
   the head can sign off.
+
+.. figure:: r28_ris_top_routed.png
+
+   R28's routed top after its ECO: eight partitions in two rows around the spine, which holds the top's logic.
