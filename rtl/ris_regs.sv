@@ -40,6 +40,7 @@ module ris_regs
   logic       pending;
   logic       acknowledge_sync;
   logic       acknowledge;
+  logic       free;
   logic       complete;
 
   assign word = apb_paddr[11:2];
@@ -84,7 +85,11 @@ module ris_regs
   end
 
   // HANDSHAKE
-  // A new request waits until the acknowledge of the previous one has fallen.
+  // A new request waits until the acknowledge of the previous one has fallen and the core's reset
+  // pin is high. Until the core reset has acted with core_clk running, the core side's take and
+  // acknowledge hold any value, and that reset flushes them only while the request is low.
+  assign free = core_live & ~acknowledge_sync;
+
   always_ff @(posedge apb_clk) begin
     if (!rst_n) begin
       core_request <= 1'b0;
@@ -94,8 +99,8 @@ module ris_regs
         core_request <= 1'b0;
       end
     end else if (start || pending) begin
-      core_request <= ~acknowledge;
-      pending <= acknowledge;
+      core_request <= free;
+      pending <= ~free;
     end
   end
 

@@ -158,6 +158,8 @@ export TOP_ECO_PORT_HOLD_MARGIN = 30
 # Hold into the partitions' pins at the fast corner (ps). Their views read it 1.7 ps better than flat timing
 # on R18's worst path.
 export TOP_ECO_PARTITION_HOLD_MARGIN = 8
+# Buffer put ahead of a pin whose hold miss no slower cell mends within setup and slew
+export TOP_ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 # Clock buffers above the top's latest registers are made faster where every register below them lies within
 # this window of the latest (ps), so that no earlier register moves further from the others.
 export TOP_ECO_LATE_WINDOW = 15
