@@ -87,7 +87,7 @@ What an APB reset does.
 - The core side is not disturbed: ingest, requests and responses go on.
 
 After ``apb_rst_n`` rises, the first setup phase must be sampled no earlier than the fourth rising edge of ``apb_clk``.
-A transfer begun earlier never completes.
+A transfer begun earlier may never complete.
 
 Ingest
 ------
