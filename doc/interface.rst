@@ -67,7 +67,8 @@ Minimum length.
 ``core_rst_n`` must stay low for at least 4 rising edges of ``core_clk``, and ``apb_rst_n`` for at least 4 rising edges of ``apb_clk``.
 The synchronous reset needs one edge with the clock gate of every reset flip-flop open, and each such gate's enable is forced on from the first cycle of reset, so two edges would do.
 The margin covers the synchronizer's uncertain edge.
-An APB reset of that length also clears the core side of the register handshake before the APB logic leaves reset, so the first transfer after it starts a new handshake.
+While ``core_clk`` runs, an APB reset of that length also clears the core side of the register handshake before the APB logic leaves reset, so the first transfer after it starts a new handshake.
+Where ``core_clk`` starts after the APB side is in use, as at a power-up, the 4 edges of the core reset count from its first edge, and its first 3 edges clear the core side of the handshake, because no request is raised before ``core_rst_n`` is high.
 
 What a core reset does.
 
@@ -338,8 +339,9 @@ An access to ``STRIPE``, ``LOADED`` or ``ERROR`` is carried to ``core_clk`` by a
 ``apb_pready`` stays low until the acknowledge returns, which takes 2 to 3 core cycles and 2 to 3 APB cycles, so such a transfer has 3 or 4 wait states outside a core reset.
 The core side reads the register at the edge at which it takes the request, and a write takes effect at that edge.
 The next request is raised only after the previous acknowledge has fallen.
-The core side takes a request only while ``apb_rst_n`` is high at its pin and the core logic is out of reset, and the APB side takes an acknowledge only while ``core_rst_n`` is high at its pin, each pin synchronized in the taking domain.
+The APB side raises a request and takes an acknowledge only while ``core_rst_n`` is high at its pin, and the core side takes a request only while ``apb_rst_n`` is high at its pin and the core logic is out of reset, each pin synchronized in the domain that reads it.
 Before a domain's reset has acted its flops hold any value, so this keeps such a domain from starting or ending a transfer.
+A transfer that begins while ``core_rst_n`` is low, or before the core clock runs, therefore waits with its request low until the core reset has cleared the core side of the handshake, and is then taken once.
 
 Start value.
 A write to ``STRIPE`` sets the pointer to ``pwdata[3:0]`` if the ingest is idle at the core edge that takes the request, and is otherwise refused with ``apb_pslverr`` high and the pointer unchanged.

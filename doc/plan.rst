@@ -241,6 +241,11 @@ The register handshake is cleared by the APB reset alone, seen in the core throu
 A core reset leaves the core side's acknowledge and response registers as they are and only holds off the next take, so a request taken before the reset completes with that take's result and is never taken twice.
 The response registers have no reset and are loaded only at a take, because the APB side can read them at any edge from the take until the request falls.
 
+Before the core reset has acted with ``core_clk`` running, the core side's reset synchronizer, request synchronizer and acknowledge hold their power-up values, and a take or an acknowledge from them would survive the reset.
+The APB side therefore raises a request only while ``core_live`` (``core_rst_n`` synchronized on ``apb_clk``) is high and its synchronized acknowledge is low.
+With the request low, the core reset's first 3 edges flush the request synchronizer and the acknowledge, and ``core_rst_n`` rises after the fourth at the earliest, so the first request after a power-up meets a core side that its reset has cleared.
+A stale acknowledge that reaches the APB side's synchronizer late only delays the request, since none is raised while that synchronizer reads high.
+
 Floorplan
 ---------
 

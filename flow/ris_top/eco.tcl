@@ -59,6 +59,16 @@ proc eco_access_nets { } {
   return $nets
 }
 
+# The buffer that insert_buffer put ahead of a pin, whose name it numbers itself
+proc pin_driver { iterm } {
+  foreach other [[$iterm getNet] getITerms] {
+    if { [$other isOutputSignal] } {
+      return [$other getInst]
+    }
+  }
+  utl::error FLW 988 "ECO: no driver ahead of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
 # Legalise and reroute sized cells
 proc eco_route { resized } {
   set block [ord::get_db_block]
@@ -162,7 +172,36 @@ if { $::env(ECO_PHASE) == "apply" } {
     }
     set swaps $kept
   }
+  # Hold buffers in the plan's order, so that a second buffer ahead of a pin drives it from the first. They
+  # go in ahead of the swaps, which would stop insert_buffer (EST-0104).
+  set stream [open $::env(RESULTS_DIR)/eco_hold_buffers.txt r]
+  set units [$block getDbUnitsPerMicron]
+  set inserts {}
+  while { [gets $stream line] >= 0 } {
+    lassign $line pin_name cell_name x y
+    if { $vt_only } {
+      puts "ECO: the hold buffer ahead of $pin_name left out, since nothing is routed again"
+      continue
+    }
+    if { [get_pins -quiet $pin_name] == "" || [get_lib_cells -quiet $cell_name] == "" } {
+      utl::error FLW 986 "ECO: cannot put $cell_name ahead of $pin_name"
+    }
+    insert_buffer -buffer_cell [lindex [get_lib_cells $cell_name] 0] -load_pins [get_pins $pin_name] \
+      -location [list [expr { $x / double($units) }] [expr { $y / double($units) }]] \
+      -buffer_name eco_hold -net_name eco_hold_net
+    set buffer [pin_driver [sta::sta_to_db_pin [get_pins $pin_name]]]
+    if { [[$buffer getMaster] getName] != $cell_name } {
+      utl::error FLW 987 "ECO: no hold buffer ahead of $pin_name"
+    }
+    puts "ECO: [$buffer getName] ($cell_name) ahead of $pin_name"
+    lappend inserts [$buffer getName]
+  }
+  close $stream
+  puts "ECO: [llength $inserts] hold buffers inserted"
   set resized [dict create]
+  foreach name $inserts {
+    dict set resized $name 1
+  }
   foreach swap $swaps {
     lassign $swap inst master
     set placed [[$inst getMaster] getName]
@@ -176,7 +215,7 @@ if { $::env(ECO_PHASE) == "apply" } {
       dict set resized [$inst getName] 1
     }
   }
-  puts "ECO: [llength $swaps] swaps to make on the routed database, [dict size $resized] of them to other sizes"
+  puts "ECO: [llength $swaps] swaps to make on the routed database, [dict size $resized] cells sized or inserted"
   if { [dict size $resized] > 0 } {
     eco_route $resized
   }
@@ -1041,6 +1080,100 @@ proc partition_hold_repair { } {
 }
 partition_hold_repair
 report_eco "After the partition pin hold"
+
+# HOLD BUFFERS
+# A pin that still misses hold at the fast corner gets TOP_ECO_HOLD_BUFFER ahead of it, up to three in
+# series, while its setup slack stays above the margin. Partition pins count against their own margin. In
+# R30 four misses at partition pins were left after the swaps (-2.8 ps on partition 3's reset), since no
+# slower cell on those paths kept setup and slew. The apply session inserts the same buffers in order.
+proc hold_buffer_location { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  set inst [$iterm getInst]
+  if { ![[$inst getMaster] isBlock] } {
+    return [list $x $y]
+  }
+  # Just outside the partition's edge nearest the pin
+  set box [$inst getBBox]
+  set outside [expr { 2 * [[ord::get_db_block] getDbUnitsPerMicron] }]
+  set gaps [list [expr { $x - [$box xMin] }] [expr { [$box xMax] - $x }] [expr { $y - [$box yMin] }] \
+    [expr { [$box yMax] - $y }]]
+  set nearest [lindex [lsort -real $gaps] 0]
+  switch [lsearch -exact -real $gaps $nearest] {
+    0 { set x [expr { [$box xMin] - $outside }] }
+    1 { set x [expr { [$box xMax] + $outside }] }
+    2 { set y [expr { [$box yMin] - $outside }] }
+    default { set y [expr { [$box yMax] + $outside }] }
+  }
+  return [list $x $y]
+}
+
+proc pin_hold_slack { pin } {
+  set paths [find_timing_paths -path_delay min -corner fast -to $pin]
+  return [expr { [llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9 }]
+}
+
+proc hold_buffer_repair { } {
+  global setup_margin
+  set cell [lindex [get_lib_cells $::env(TOP_ECO_HOLD_BUFFER)] 0]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set partition_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == ris_bank" *] \
+    -filter "direction == input"]
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -corner fast -to $partition_inputs -sort_by_slack \
+                  -group_path_count 50 -endpoint_path_count 1 -slack_max $::env(TOP_ECO_PARTITION_HOLD_MARGIN)] {
+    lappend endpoints [list [get_full_name [get_property $path endpoint]] $::env(TOP_ECO_PARTITION_HOLD_MARGIN)]
+  }
+  foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 50 -endpoint_path_count 1 \
+                  -slack_max 0] {
+    set name [get_full_name [get_property $path endpoint]]
+    if { [lsearch -exact -index 0 $endpoints $name] < 0 } {
+      lappend endpoints [list $name 0]
+    }
+  }
+  set inserts {}
+  foreach endpoint $endpoints {
+    lassign $endpoint name margin
+    set pin [get_pins -quiet $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $pin == "" || $iterm == "NULL" || $iterm == "" || [[$iterm getInst] isPlaced] == 0 } {
+      puts "  $name: not a placed cell's pin, left"
+      continue
+    }
+    set hold [pin_hold_slack $pin]
+    set setup_floor [expr { min($setup_margin, [get_property $pin slack_max]) }]
+    set worst_setup [expr { [sta::time_sta_ui [sta::worst_slack_cmd max]] - 0.1 }]
+    for { set step 1 } { $step <= 3 && $hold < $margin } { incr step } {
+      lassign [hold_buffer_location $iterm] x y
+      insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr { $x / double($units) }] \
+        [expr { $y / double($units) }]] -buffer_name eco_hold -net_name eco_hold_net
+      set buffer [pin_driver $iterm]
+      set cand_hold [pin_hold_slack $pin]
+      set cand_setup [get_property $pin slack_max]
+      if { $cand_hold <= $hold || $cand_setup < $setup_floor
+           || [sta::time_sta_ui [sta::worst_slack_cmd max]] < $worst_setup || ![net_slew_ok $buffer] } {
+        remove_buffers [$buffer getName]
+        puts [format "  %s: hold %.1f ps, a further %s would leave hold %.1f ps and setup %.1f ps, or break slew" \
+          $name $hold $::env(TOP_ECO_HOLD_BUFFER) $cand_hold $cand_setup]
+        break
+      }
+      puts [format "  %s: %s (%s) ahead, hold %.1f -> %.1f ps, setup %.1f ps" $name [$buffer getName] \
+        $::env(TOP_ECO_HOLD_BUFFER) $hold $cand_hold $cand_setup]
+      lappend inserts [list $name $::env(TOP_ECO_HOLD_BUFFER) $x $y]
+      set hold $cand_hold
+    }
+  }
+  set stream [open $::env(RESULTS_DIR)/eco_hold_buffers.txt w]
+  foreach insert $inserts {
+    puts $stream $insert
+  }
+  close $stream
+  puts "ECO: [llength $inserts] hold buffers inserted ahead of [llength $endpoints] pins"
+}
+# The swaps above went straight to the database, which would stop insert_buffer (EST-0104).
+read_extraction
+refresh_budgets
+hold_buffer_repair
+report_eco "After the hold buffers"
 report_checks -path_delay max -digits 1 -fields {slew cap fanout}
 puts "Ports: setup to output ports and hold from input ports"
 report_checks -path_delay max -to [all_outputs] -group_path_count 5 -endpoint_path_count 1 -format end
