@@ -16,7 +16,7 @@ BANK_PLACED = $(BANK_RESULTS_FINAL)/3_place.odb
 
 # TESTS RUN BY CI
 # Three lanes side by side, each run in order. The cell list is built first, since two lanes read it.
-CI_LANE_SOURCES = model audit unit-bank unit-top early-top
+CI_LANE_SOURCES = model audit unit-bank unit-top bench-power-up early-top
 CI_LANE_SIGNOFF = function-bank function-top
 CI_LANE_PLACE = bank-place bank-checks early-bank
 CI_TESTS = $(CI_LANE_SOURCES) $(CI_LANE_SIGNOFF) $(CI_LANE_PLACE)
@@ -47,6 +47,12 @@ unit-top:
 # TOP-LEVEL BENCH, OUTSIDE SIGN-OFF
 bench:
 	tb/run.sh
+
+# The run reg_power_up sets the core side's flops to power-up values by hierarchical name, so it runs on
+# the RTL alone and stays out of the sign-off bench, which also runs on netlists.
+.PHONY: bench-power-up
+bench-power-up:
+	BENCH_BUILD=build/tb_power_up tb/run.sh reg_power_up
 
 # SIGN-OFF OF THE SOURCES
 function-bank:

@@ -50,12 +50,20 @@ module ris_top_tb;
   real core_period_ns;
   logic core_clk;
   logic apb_clk;
+  bit core_clock_held;                                      // core_clk stops low at the end of its cycle
 
+  // The run reg_power_up holds core_clk from time 0, so the hold is set here before the first edge.
   initial begin
+    string run;
     core_period_ns = 0.9469;
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    core_clock_held = $value$plusargs("test=%s", run) && run == "reg_power_up";
     core_clk = 1'b0;
-    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+    forever begin
+      wait (!core_clock_held);
+      #(core_period_ns / 2.0) core_clk = 1'b1;
+      #(core_period_ns / 2.0) core_clk = 1'b0;
+    end
   end
 
   initial begin
@@ -1410,6 +1418,10 @@ module ris_top_tb;
       @(apb_tick);
   endtask
 
+  // TAKE PROBE
+  bit take_counting;
+  int take_count;
+
   // INITIAL STATE
   // Gate-level runs fill uninitialised bench variables at random, so everything is set here.
   task automatic init_bench();
@@ -1566,6 +1578,8 @@ module ris_top_tb;
     apb_penable_next = 1'b0;
     chain_count = 0;
     chain_index = 0;
+    take_counting = 1'b0;
+    take_count = 0;
     for (int i = 0; i < CHAIN; i++) begin
       chain_write[i] = 1'b0;
       chain_addr[i] = '0;
@@ -2628,6 +2642,246 @@ module ris_top_tb;
     apb_expect(REG_STRIPE, 32'h101);
   endtask
 
+  // RUN: REGISTER TRANSFERS AT POWER-UP
+  localparam int POWER_UP_STRIPE_READ = 0;
+  localparam int POWER_UP_LOADED_READ = 1;
+  localparam int POWER_UP_STRIPE_WRITE = 2;
+  localparam int POWER_UP_KINDS = 3;
+  localparam int POWER_UP_STATES = 256;
+  localparam int POWER_UP_APB_RESET = 5;
+  localparam int POWER_UP_START_VALUE = 7;
+  localparam logic [3:0] POWER_UP_POINTER = 4'hF;           // flop values before the core reset has acted
+  localparam logic [7:0] POWER_UP_ROW = 8'd44;
+  localparam logic [15:0] POWER_UP_LOADED = 16'h2679;
+  localparam logic [15:0] POWER_UP_RESPONSE = 16'h0A5F;
+  localparam int POWER_UP_EDGES_BOUND = 60;
+
+  int power_up_failures [POWER_UP_KINDS];
+  int power_up_symptoms [POWER_UP_KINDS][4];                // status or data, take, completion, read back
+
+  // Deposits and the take probe name RTL signals, so they are built only with BENCH_RTL, which the
+  // bench script defines. A netlist build of the bench leaves them out and fails this run.
+`ifdef BENCH_RTL
+  localparam bit RTL_PROBES = 1'b1;
+
+  // The take is sampled at the negedge before its edge, where every term of it is a settled core flop.
+  always @(negedge core_clk)
+    if (take_counting && dut.register_take)
+      take_count++;
+`else
+  localparam bit RTL_PROBES = 1'b0;
+`endif
+
+  function automatic string power_up_kind_name(input int kind);
+    case (kind)
+      POWER_UP_STRIPE_READ: return "STRIPE read";
+      POWER_UP_LOADED_READ: return "LOADED read";
+      default: return "STRIPE write";
+    endcase
+  endfunction
+
+  function automatic string power_up_name(input logic [7:0] state);
+    string ingest;
+    if (state[7])
+      ingest = "mid-stripe";
+    else
+      ingest = "idle";
+    return $sformatf("core reset synchronizer %b%b, request synchronizer %b%b, acknowledge %b, APB live synchronizer %b%b, ingest %s",
+                     state[0], state[1], state[2], state[3], state[4], state[5], state[6], ingest);
+  endfunction
+
+  // State bits, each pair first stage first: 0-1 core reset synchronizer, 2-3 request synchronizer,
+  // 4 acknowledge, 5-6 APB live synchronizer, 7 ingest in mid-stripe.
+  task automatic deposit_power_up(input logic [7:0] state);
+`ifdef BENCH_RTL
+    dut.u_core_reset_sync.first_stage = state[0];
+    dut.u_core_reset_sync.second_stage = state[1];
+    dut.u_regs_core.u_request_sync.first_stage = state[2];
+    dut.u_regs_core.u_request_sync.sync_out = state[3];
+    dut.u_regs_core.core_acknowledge = state[4];
+    dut.u_apb_live_sync.first_stage = state[5];
+    dut.u_apb_live_sync.second_stage = state[6];
+    dut.u_regs_core.response_data = POWER_UP_RESPONSE;
+    dut.u_regs_core.response_error = 1'b1;
+    dut.u_ingest.stripe_pointer = POWER_UP_POINTER;
+    dut.u_ingest.row_count = state[7] ? POWER_UP_ROW : 8'd0;
+    dut.u_ingest.loaded_count = POWER_UP_LOADED;
+    dut.u_ingest.tlast_error = 1'b1;
+`endif
+  endtask
+
+  // Each case stops core_clk, which then holds its flops as a power-up does, and restarts both domains.
+  task automatic power_up_case(input int kind, input logic [7:0] state, input int core_length, input real start_offset);
+    bit write;
+    logic [11:0] offset;
+    logic [31:0] expected_data;
+    logic [31:0] expected_read_back;
+    real release_time;
+    real done_time;
+    bit completed;
+    int done_apb_edge;
+    logic [31:0] data;
+    bit slverr;
+    int takes;
+    bit read_back_done;
+    int read_back_edge;
+    logic [31:0] read_back;
+    bit read_back_error;
+    bit symptom [4];
+    bit failed;
+
+    write = kind == POWER_UP_STRIPE_WRITE;
+    offset = kind == POWER_UP_LOADED_READ ? REG_LOADED : REG_STRIPE;
+    expected_data = kind == POWER_UP_LOADED_READ ? 32'd0 : 32'h100;
+    expected_read_back = write ? 32'h100 | 32'(POWER_UP_START_VALUE) : 32'h100;
+
+    // power-up
+    core_clock_held = 1'b1;
+    #(2.0 * core_period_ns);
+    core_rst_n = 1'b0;
+    @(negedge apb_clk);
+    apb_reset_fall_here();
+    deposit_power_up(state);
+    core_entry_edge = core_edge;
+    flush_core_state();
+    core_in_reset = 1'b1;
+    core_checks_on = 1'b0;
+    core_fall_pending = 1'b0;
+    core_fall_edge = core_edge;
+    core_low_from = core_edge + APB_JUDGED_FROM;
+    core_rise_planned = core_edge + core_length;
+    core_rise_done = 1'b0;
+    apb_reset_rise(POWER_UP_APB_RESET);
+
+    // transfer, then core_clk
+    while (apb_edge < apb_rise_edge + 2)
+      @(apb_tick);
+    apb_begin(write, offset, 32'(POWER_UP_START_VALUE));
+    while (apb_edge < apb_rise_edge + 4)
+      @(apb_tick);
+    if (apb_setup_apb_edge != apb_rise_edge + 4)
+      report_error($sformatf("bench: power-up transfer set up at apb edge %0d, pin rose after edge %0d", apb_setup_apb_edge, apb_rise_edge));
+    #(start_offset);
+    core_clock_held = 1'b0;
+
+    release_time = -1.0;
+    done_time = -1.0;
+    done_apb_edge = -1;
+    take_count = 0;
+    completed = 1'b0;
+    fork
+      begin
+        core_reset_rise();
+        while (core_edge < core_rise_edge + 2)
+          @(core_tick);
+        take_counting = 1'b1;
+        @(core_tick);
+        release_time = $realtime;
+      end
+      begin
+        apb_wait_done(POWER_UP_EDGES_BOUND, completed, done_apb_edge);
+        if (completed)
+          done_time = $realtime;
+        take_counting = 1'b0;
+      end
+    join
+    take_counting = 1'b0;
+    takes = take_count;
+    data = apb_result;
+    slverr = apb_error;
+
+    // read back
+    read_back_edge = -1;
+    apb_begin(1'b0, REG_STRIPE, 32'd0);
+    apb_wait_done(POWER_UP_EDGES_BOUND, read_back_done, read_back_edge);
+    read_back = apb_result;
+    read_back_error = apb_error;
+    if (read_back_done && !read_back_error)
+      stripe_pointer = int'(read_back[3:0]);
+
+    // judgement
+    symptom[0] = completed && (slverr || (!write && data != expected_data));
+    symptom[1] = takes != 1;
+    symptom[2] = !completed || done_time <= release_time;
+    symptom[3] = !read_back_done || read_back_error || read_back != expected_read_back;
+    failed = symptom[0] || symptom[1] || symptom[2] || symptom[3];
+    case_count++;
+    if (failed) begin
+      string seen;
+      case_failures++;
+      power_up_failures[kind]++;
+      for (int i = 0; i < 4; i++)
+        power_up_symptoms[kind][i] += int'(symptom[i]);
+      if (completed)
+        seen = $sformatf("completed %0.1f ns after the core logic left reset with pslverr %0d prdata %h", done_time - release_time, slverr, data);
+      else
+        seen = "not completed";
+      seen = $sformatf("%s, %0d takes after the core logic left reset", seen, takes);
+      if (read_back_done)
+        seen = $sformatf("%s, STRIPE read back %h pslverr %0d", seen, read_back, read_back_error);
+      else
+        seen = $sformatf("%s, STRIPE read back never completed", seen);
+      report_error($sformatf("%s at power-up, %s, core reset %0d edges, core_clk starts %0.2f ns after the setup edge: %s; expected %s, one take after the reset and STRIPE read back %h",
+                             power_up_kind_name(kind), power_up_name(state), core_length, start_offset, seen,
+                             write ? "pslverr 0" : $sformatf("pslverr 0 prdata %h", expected_data), expected_read_back));
+    end
+  endtask
+
+  task automatic run_reg_power_up();
+    int core_lengths [3];
+    real start_offsets [5];
+    int failures_before;
+    string line;
+    int grid_failures [3][5];
+    watchdog_edges = 20000000;
+    if (!RTL_PROBES) begin
+      report_error("reg_power_up deposits power-up values into RTL flops, and this build has no BENCH_RTL");
+      return;
+    end
+    core_lengths = '{4, 5, 16};
+    start_offsets = '{0.35, 3.3, 6.55, 12.1, 27.9};
+    case_count = 0;
+    case_failures = 0;
+    for (int kind = 0; kind < POWER_UP_KINDS; kind++) begin
+      power_up_failures[kind] = 0;
+      for (int i = 0; i < 4; i++)
+        power_up_symptoms[kind][i] = 0;
+    end
+
+    // sweep
+    foreach (core_lengths[i])
+      foreach (start_offsets[j]) begin
+        failures_before = case_failures;
+        for (int state = 0; state < POWER_UP_STATES; state++)
+          for (int kind = 0; kind < POWER_UP_KINDS; kind++)
+            power_up_case(kind, 8'(state), core_lengths[i], start_offsets[j]);
+        grid_failures[i][j] = case_failures - failures_before;
+      end
+
+    // summary
+    for (int kind = 0; kind < POWER_UP_KINDS; kind++)
+      $display("%s at power-up: %0d of %0d cases failed, %0d with a wrong status or data, %0d without exactly one take after the reset, %0d not completed after the reset, %0d with a wrong STRIPE read back",
+               power_up_kind_name(kind), power_up_failures[kind], POWER_UP_STATES * $size(core_lengths) * $size(start_offsets),
+               power_up_symptoms[kind][0], power_up_symptoms[kind][1], power_up_symptoms[kind][2], power_up_symptoms[kind][3]);
+    foreach (core_lengths[i]) begin
+      line = $sformatf("core reset %0d edges, failed cases by core_clk start after the setup edge:", core_lengths[i]);
+      foreach (start_offsets[j])
+        line = $sformatf("%s %0.2f ns %0d,", line, start_offsets[j], grid_failures[i][j]);
+      $display("%s of %0d each", line.substr(0, line.len() - 2), POWER_UP_STATES * POWER_UP_KINDS);
+    end
+    $display("FIGURE power_up_cases %0d", case_count);
+    $display("FIGURE power_up_cases_failed %0d", case_failures);
+
+    // the ingest after the last power-up
+    wait_ingest_idle();
+    set_start(0);
+    load_stripes(1);
+    wait_ingest_idle();
+    apb_expect(REG_LOADED, 32'd1);
+    apb_expect(REG_STRIPE, 32'h101);
+    apb_expect(REG_ERROR, 32'd0);
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -2638,8 +2892,14 @@ module ris_top_tb;
       void'($urandom(seed));
       block_state = 32'(seed) * 32'h9E37_79B9 | 32'd1;
     end
-    start_of_run();
-    $display("run %s: out of reset at core edge %0d", test_name, core_edge);
+
+    // The simulator (Verilator 5.046) carries the values set above past a timing control inside an if,
+    // which would hold error_count at 0 to the end, so a delay control clears them first.
+    #0;
+    if (test_name != "reg_power_up") begin
+      start_of_run();
+      $display("run %s: out of reset at core edge %0d", test_name, core_edge);
+    end
 
     case (test_name)
       "workload": run_workload(1'b0);
@@ -2654,6 +2914,7 @@ module ris_top_tb;
       "boundary": run_boundary();
       "regs": run_regs();
       "reg_reset": run_reg_reset();
+      "reg_power_up": run_reg_power_up();
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
 

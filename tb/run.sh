@@ -5,14 +5,14 @@ cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/tb}
 mkdir -p "$build"
 
-runs=(workload stripe_order model core_reset apb_reset both_resets idle loading_reads fairness boundary regs reg_reset)
+runs=(workload stripe_order model core_reset apb_reset both_resets idle loading_reads fairness boundary regs reg_reset reg_power_up)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
 
 # BUILD
 sources=(rtl/ris_pkg.sv $(ls rtl/*.sv | grep -v '/ris_pkg.sv$') tb/models/*.sv tb/ris_top_tb.sv)
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-module ris_top_tb \
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 -DBENCH_RTL --top-module ris_top_tb \
     -Mdir "$build/obj" -o ris_top_tb "${sources[@]}" > "$build/build.log" 2>&1; then
   tail -n 30 "$build/build.log"
   echo "bench build failed, see $build/build.log"
