@@ -116,6 +116,7 @@ proc eco_route { resized } {
     }
   }
   puts "ECO: $moved cells sized or moved, [dict size $nets] nets to route again"
+  global_route -end_incremental
   set stream [open $::env(RESULTS_DIR)/eco_routed_nets.txt w]
   puts $stream [join [dict keys $nets] "\n"]
   close $stream
@@ -172,6 +173,11 @@ if { $::env(ECO_PHASE) == "apply" } {
     }
     set swaps $kept
   }
+  # The global router follows the edits from here, so that the new buffers' nets get guides for the
+  # detailed router. Without them the router left those nets unrouted (R31). Its layers as at global route
+  source $::env(FASTROUTE_TCL)
+  set_global_routing_layer_adjustment M7 0
+  global_route -start_incremental
   # Hold buffers in the plan's order, so that a second buffer ahead of a pin drives it from the first. They
   # go in ahead of the swaps, which would stop insert_buffer (EST-0104).
   set stream [open $::env(RESULTS_DIR)/eco_hold_buffers.txt r]
