@@ -412,6 +412,7 @@ The SLVT, LVT and RVT flavours of an ASAP7 cell share their layout apart from th
 Repair that adds cells needs global routes, which a routed database no longer holds (RSZ-0074), and running global routing again made the detailed router route every net anew.
 A path that the Vt swaps leave failing therefore takes another drive of the same function for one of its cells.
 That cell is legalised with every other cell held in place, and only its nets are routed again, within the global routes that the database keeps.
+A hold miss that no slower cell can mend gets a buffer ahead of its pin. The apply session runs the global router incrementally around its edits, so that the new nets get global routes and the others keep theirs.
 
 The ECO runs in three sessions, chosen by ``ECO_PHASE``:
 
@@ -434,6 +435,7 @@ The plan session repairs in this order:
 6. Cells on paths still under the setup margin take another drive.
 7. After an input port whose hold is under the port margin at the slow corner, the first data cell is made slower.
 8. On a path into a partition whose hold is under its margin at the fast corner, one data cell is made slower.
+9. A partition pin still under that margin, or any pin still missing hold, gets a BUFx2 RVT ahead of it, up to three in series, as long as the pin keeps its setup margin and the worst setup slack does not fall. The buffer is placed 2 um outside the partition's edge, or at the pin of a top cell, and is legalised there.
 
 Paths to output ports are repaired to the port margin for setup.
 Hold keeps its floor throughout, which is 5 ps or the worst hold slack before the setup repair where that is lower.
@@ -446,8 +448,10 @@ Both levels were taken to a routed GDS on it (runs R06 and R09).
 The only RTL change that those runs called for is a reset guard on the partition's simulation assertion, which adds no logic, and its reason is the failing gate-level runs of R09.
 It was made at commit ``bf7791f``, and the assertion now waits until the partition has seen its reset. Commit ``74d7645`` moved the start value of that guard's flag into an initial statement, which the unit bench's lint wants, so ``rtl/ris_bank.sv`` differs from ``fadb6d4`` in simulation-only code.
 Any later RTL change needs a reason from a report, a review or a failing test.
-One such change touches logic: commit ``d160189`` repairs the register handshake across a core reset in ``ris_regs_core``, whose failing test is the top bench's run ``reg_reset``.
-It changes only the top, and no layout with it has been signed off yet (runs R28 and R29).
+Two such changes touch logic, both in the register handshake of the top.
+Commit ``d160189`` repairs the handshake across a core reset in ``ris_regs_core``, whose failing test is the top bench's run ``reg_reset``.
+Commit ``f8db2f0`` holds the APB side's request until ``core_rst_n`` is high, so that a core clock that starts after the APB side is in use cannot end a transfer with the core's power-up state, and its failing test is the run ``reg_power_up``.
+They change only the top, and no layout with them has been signed off yet (runs R28 to R31).
 
 The outlines that the 52% starting utilization and the floorplan give are these:
 
