@@ -17,11 +17,11 @@ SIGNOFF PASS ris_top: 29 passed; not applicable: frozen, antenna, rebuilt, fault
 ```
 
 The release bars (`signoff run --release`, with its own output folder for each level) pass on the same build: SIGNOFF PASS for `ris_bank` with 29 checks passed and for `ris_top` with 30.
-Layout pictures are in `runs/`. The top's routed picture is R27's, and its placed picture is R25's, which R27 placed identically. The partition's pictures are from R06, whose partition every later run, R27 included, rebuilt byte for byte. The top's grid over a partition before and after the change is in `runs/r26_grid_r25.png` and `runs/r27_grid.png`. The partition of the head of `main`, with its SRAM branches balanced, is in `runs/r29_ris_bank_routed.png` (R29).
+Layout pictures are in `runs/`. The top's routed picture is R27's, and its placed picture is R25's, which R27 placed identically. The partition's pictures are from R06, whose partition every later run, R27 included, rebuilt byte for byte. The top's grid over a partition before and after the change is in `runs/r26_grid_r25.png` and `runs/r27_grid.png`. The partition of the head of `main`, with its SRAM branches balanced, is in `runs/r29_ris_bank_routed.png` (R29), and the top of the head is in `runs/r31_ris_top_routed.png` (R31).
 The project's own checks passed on the same layout when they counted skew across the hierarchy at the registers alone. Counted over every clock pin, as the flat-timing script now does, the partitions' SRAM clock pins arrive ahead of the registers and the skew is at least 144.7 ps at SS, against 100 ps: release 1.0 misses the skew limit (R27's clock budget in the plan).
 Release 1.0 also returns a wrong status or read data, or takes a write twice, when a core reset meets a transfer to a core register (see the interface specification, What a core reset does).
 
-The head of `main` repairs the register handshake (commit `d160189`, with the bench run `reg_reset`), balances each partition's SRAM clock branches to the median arrival of its registers (commit `b2667d6`), rebuilds the top's long feeds between its scan pins and the partitions as repeated lines after the global-route repair (commits `2e2c496` and `560c63b`), and lets the ECO's apply session recover when its router finds a pin without an access point (commit `104c05b`). Its top is not signed off: in run R30 the partition signed off and the rebuilt feeds kept every scan port and partition scan pin under the slew limit, and the sign-off command's timing check on R30's top passes setup in every mode at +11.8 ps, but fails hold at FF by 2.8 ps on four endpoints: partition 3's reset pin and three scan inputs of partitions 3 and 7. Flat timing of both final netlists on that layout, counting every clock pin with the SRAMs', reads a skew of 99.7 ps at SS and 84.6 ps at FF, within the 100 ps limit, and the same reset path 4.9 ps short of hold at FF. The top's full sign-off run had not ended when the session closed (R28 to R30 under Known weaknesses below).
+The head of `main` repairs the register handshake across a core reset (commit `d160189`, bench run `reg_reset`) and at a power-up where `core_clk` starts after the APB side is in use (commit `f8db2f0`, bench run `reg_power_up`), balances each partition's SRAM clock branches to the median arrival of its registers (commit `b2667d6`), rebuilds the top's long feeds between its scan pins and the partitions as repeated lines after the global-route repair (commits `2e2c496` and `560c63b`), lets the ECO's apply session recover when its router finds a pin without an access point (commit `104c05b`), and puts a hold buffer ahead of a pin whose hold miss no slower cell mends (commits `d2d49ce` and `2b2581f`). It is not signed off. Run R31 (`make -j2 signoff` on the head) signed off the partition, routed the top with 0 markers, and ran its ECO with two hold buffers; the sign-off command's timing check on that top (`--only slack`, its own output folder) passes every mode and corner with setup at +11.1 ps and hold at +4.5 ps. Flat timing of both final netlists on that layout in functional mode (the project's script, run outside the make flow on the sign-off extraction) passes at SS and FF: the skew over every clock pin, the 32 SRAM clock pins included, is 95.4 ps at SS and 84.7 ps at FF, within the 100 ps limit, setup +7.0 ps and hold +4.5 ps. The top's full sign-off run, the project's own checks and the hand-off had not run when the session closed, so the skew row stays in `signoff/pending` (R28 to R31 under Known weaknesses below; R31's record is `runs/r31_make_signoff.rst`).
 
 The RTL was frozen at commit `fadb6d4`, and `d160189` is the one logic change since (see the plan, RTL freeze). `doc/release.rst` says what the release holds, and [runs/runs.rst](runs/runs.rst) lists every run with its commit.
 
@@ -66,7 +66,9 @@ Figures marked as placed or synthesized are estimates before extraction, and eve
 - The partition's timing views take its clock as ideal at its pin, where the top delivers it with 25 to 38 ps of transition at SS (R25), and read the worst path into partition 3 about 4 ps worse than flat timing (R16).
 - Skew across the hierarchy misses its limit in release 1.0: at least 144.7 ps at SS over every clock pin, because each partition's SRAM clock pins hang ahead of its registers (R27). The registers alone spread over 99.0 ps at SS, because the response registers of port 2 arrive last, and the worst hold across the hierarchy in flat timing is 1.3 ps at FF. The item stands in `signoff/pending`.
 - Release 1.0 mishandles a core reset during a transfer to a core register: a refused `STRIPE` write can complete without `apb_pslverr`, a write can be taken twice, and a `STRIPE` read can return the reset value. The head of `main` repairs it; on the RTL of release 1.0 the bench run `reg_reset` fails 744 of its 4,566 cases.
-- The head of `main` has no signed-off top. In run R29 the partition signed off with its SRAMs balanced (setup +40.1 ps, hold +6.9 ps), and on the routed top before the ECO the SRAM clock pins arrived inside the registers' range at SS and FF, but the top's ECO plan ended at -45.9 ps of setup on an unbuffered 227 um wire from a scan input into partition 1 (301 ps of transition), and the apply session's router stopped with DRT-1231 on a net it had not touched. Run R28, on the repaired RTL with the old partition, shows the same kind of wire (-14.7 ps at sign-off, with a hold miss of 4.0 ps at FF and one short), and its flat timing reads 215.8 ps of skew at SS over every clock pin. Run R30 rebuilt those feeds as repeated lines: no scan port or partition scan pin is over the slew limit, and the feed from `scan_in[131]` into partition 5 now takes 173.6 ps over about 344 um and arrives with 80.2 ps of transition. The sign-off command's timing check (`--only slack`) reads the top's worst setup at +11.8 ps, as the ECO plan read that path (+11.7 ps); the flow's final report reads it at -7.0 ps, because it reads the SDC that the flow wrote at global routing, whose reference register for the port budgets the ECO's clock trades left 18.7 ps later, while the plan and the sign-off constraints choose that register afresh. The same check fails hold at FF on four endpoints in every mode: the reset of partition 3 by 2.8 ps, and `scan_in[73]`, `scan_in[85]` and `scan_in[184]` into partitions 3 and 7 by 1.9, 1.2 and 0.9 ps, which the ECO plan read alike (-2.0, -1.3 and -1.0 ps) and could not mend with a slower data cell that keeps setup and slew. The reset path runs from the last stage of partition 3's reset pipeline into its `rst_n` pin (R28 missed the same path by 4.0 ps at sign-off), and its miss stays because no slower flavour or size of the one inverter between them keeps setup, and the ECO only swaps cells; a hold buffer on that net needs an ECO stage that adds a cell and routes it, which the flow does not have yet. Flat timing of R30's final netlists and the sign-off extraction reads the skew over every clock pin, the 32 SRAM clock pins included, at 99.7 ps at SS (674.0 to 773.7 ps, the SRAMs at 730.0 to 739.9 ps) and 84.6 ps at FF, within the limit, setup at +13.1 ps at SS, and hold at -4.9 ps at FF on the reset of partition 3 (run outside the make flow, since `make signoff` had not reached its own checks). R30's top router also spent about 40 minutes of its seventh pass on one worker at the spine centre, under the return crossbar.
+- The first repair of the handshake (commit `d160189`) let a take or an acknowledge from the core's power-up state end a transfer when `core_clk` starts after the APB side is in use: on its RTL the bench run `reg_power_up` fails 990 of its 11,520 cases, and on the head it passes. That run sets the core side's power-up values by hierarchical name, so it runs on the RTL alone (`make bench-power-up`, in CI) and not in the sign-off bench, which also runs on netlists. Flops it does not set keep the values of the previous case, and a take before the core reset acts, which the reset undoes, is not counted.
+- Verilator 5.046 carried the values that the top bench set before a timing control inside an `if` past it, so that a run's error count would stay 0; a `#0` ahead of that `if` avoids it, and the logs of the other 12 runs are unchanged by it. Older code of the bench was not searched for the same pattern.
+- The head of `main` has no signed-off top. Runs R28 and R29 missed setup on long unbuffered feeds from scan inputs into the partitions, and R30, with the feeds rebuilt as repeated lines, met setup at +11.8 ps but missed hold at FF by up to 2.8 ps on partition 3's reset and three scan inputs into partitions 3 and 7, which the ECO could not mend by swapping cells. The ECO now puts a BUFx2 RVT ahead of such a pin: on R30's routed database its plan buffered 38 partition pins, those four included, to at least +8.6 ps of hold with 98.7 ps of setup or more left at each. In R31 the cell swaps left two pins under their margins (partition 3's reset at +5.8 ps against 8 ps, and a scan link of port 2 at -2.2 ps), and one buffer each brought them to +16.8 and +10.3 ps. The first apply session with buffers left their new nets unrouted (FLW-0982), because a database routed in detail keeps global routes only for the nets that it had, and the session now runs the global router incrementally around its edits. Flat timing of R31's final netlists in functional mode reads setup at +7.0 ps at SS (a partition 5 register to `scan_out[128]`), against +11.1 ps through the partition's views, and hold at +4.5 ps at FF; the shift and capture modes were not run flat. The top's routers spend most of their time at the spine centre under the return crossbar (R13, R29, R30); R31's detailed routing took 1 h 47 min and 22 passes.
 - The command draws each partition's current at the midpoints of its M6 supply pins, so the top's worst drop lies at the centres of partitions 2 and 6, 6.1 um from the nearest M7 strap (R26). The grid meets the limit with M8 pairs every 5.4 um and seven rows of bumps, which the chip must provide as the integration notes give them.
 - The partition's own drop check loads each of its eight positions with the heaviest partition's activity (23.5 mW), against the 28.42 mW that the command counts (R27). The own power-ratio script reads the top's cells 1.4 mW above the command, which we have not traced (R26).
 - The ECO's marker check compares the router's markers after the ECO with those of the same router pass on the unchanged routed database; 467 markers appear in both and are not judged (R27).
