@@ -81,7 +81,7 @@ The project needs these installed tools: `signoff` (the project's sign-off comma
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI tests, in three lanes side by side: model, cell-list audit, unit benches, sign-off of the sources (lock, design, bench, coverage, mutants) at both levels, the partition through placement with its checks, and `signoff run --early` on both levels |
+| `make test` | the CI tests, in three lanes side by side: model, cell-list audit, unit benches, the top bench's run `reg_power_up` on the RTL, sign-off of the sources (lock, design, bench, coverage, mutants) at both levels, the partition through placement with its checks, and `signoff run --early` on both levels |
 | `make bench` | the top-level testbench outside sign-off, with a table of runs |
 | `make -f flow/flow.mk bank-place` | the partition through placement |
 | `make -f flow/ris_top/top.mk top-place` | the top through placement, on the partition's views |
