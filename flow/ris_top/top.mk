@@ -78,11 +78,15 @@ TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/ris_top/$(TOP_ECO_VARIANT)
 TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/ris_top/$(TOP_ECO_VARIANT)
 TOP_ECO_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk \
                WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_ECO_VARIANT) NUM_CORES=$(TOP_CORES) TOP_ECO_SLVT=1
+# The repair session then routes again the ECO's nets that carry a router marker (eco_repair.tcl), and
+# the marker comparison reads the report of its last routing.
+TOP_ECO_REPAIR_ROUNDS ?= 2
 .PHONY: top-eco
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS_DIR)/5_2_route.odb $(TOP_RESULTS_DIR)/5_1_grt.sdc $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/config.mk
+$(TOP_ECO_RESULTS)/5_2_route_apply.odb: $(TOP_RESULTS_DIR)/5_2_route.odb $(TOP_RESULTS_DIR)/5_1_grt.sdc $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/config.mk
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS)
-	cp $(TOP_RESULTS_DIR)/5_2_route.odb $(TOP_ECO_RESULTS)/5_2_route_base.odb
+	cmp -s $(TOP_RESULTS_DIR)/5_2_route.odb $(TOP_ECO_RESULTS)/5_2_route_base.odb || \
+	  cp $(TOP_RESULTS_DIR)/5_2_route.odb $(TOP_ECO_RESULTS)/5_2_route_base.odb
 	cp $(TOP_RESULTS_DIR)/5_1_grt.sdc $(TOP_ECO_RESULTS)/
 	cp $(TOP_REPORTS_DIR)/scan_chains.rpt $(TOP_ECO_REPORTS)/
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_plan ECO_PHASE=plan
@@ -97,6 +101,11 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS_DIR)/5_2_route.odb $(TOP_RESULTS_D
 	  cat $(TOP_ECO_RESULTS)/eco_access_new.txt >> $(TOP_ECO_RESULTS)/eco_access_pins.txt; \
 	  cp $(TOP_ECO_LOGS)/5_2_eco_apply.log $(TOP_ECO_LOGS)/5_2_eco_apply_$$attempt.log; \
 	done
+	cp $(TOP_ECO_RESULTS)/5_2_route.odb $@
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_2_route_apply.odb $(TOP_FLOW_DIR)/eco_repair.tcl
+	rm -f $(TOP_ECO_RESULTS)/eco_route_report.txt
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_repair \
+	  TOP_ECO_REPAIR_ROUNDS=$(TOP_ECO_REPAIR_ROUNDS)
 	$(TOP_ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 	$(TOP_ECO_ORFS) do-gds
 	$(MAKE) -f $(TOP_FLOW_DIR)/top.mk top-gds-check TOP_VARIANT=$(TOP_ECO_VARIANT)
@@ -104,11 +113,15 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS_DIR)/5_2_route.odb $(TOP_RESULTS_D
 # ECO marker comparison
 .PHONY: top-eco-markers
 top-eco-markers: $(TOP_ECO_REPORTS)/eco_markers.txt
-$(TOP_ECO_REPORTS)/eco_markers.txt: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_PROJECT)/scripts/eco_markers.py
+# The reference reloads the routed database that the ECO started from, so an ECO run again with the same
+# database keeps it.
+$(TOP_ECO_REPORTS)/5_2_eco_reload_drc.rpt: $(TOP_ECO_RESULTS)/5_2_route_apply.odb
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_markers ECO_PHASE=markers
+	test -s $@
+$(TOP_ECO_REPORTS)/eco_markers.txt: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_REPORTS)/5_2_eco_reload_drc.rpt $(TOP_PROJECT)/scripts/eco_markers.py
 	if [ -s $(TOP_ECO_RESULTS)/eco_routed_nets.txt ]; then \
-	  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_markers ECO_PHASE=markers && \
 	  $(PYTHON_EXE) $(TOP_PROJECT)/scripts/eco_markers.py $(TOP_ECO_REPORTS)/5_2_eco_reload_drc.rpt \
-	    $(TOP_ECO_REPORTS)/5_2_eco_route_drc.rpt $(TOP_ECO_RESULTS)/eco_routed_nets.txt > $@.tmp \
+	    $(TOP_ECO_REPORTS)/$$(cat $(TOP_ECO_RESULTS)/eco_route_report.txt) $(TOP_ECO_RESULTS)/eco_routed_nets.txt > $@.tmp \
 	  || { cat $@.tmp; exit 1; }; \
 	else \
 	  echo "no cell was sized; no net was routed again" > $@.tmp; \

@@ -1,0 +1,109 @@
+# ECO ROUTE REPAIR
+# Reads the apply session's routed database and its router report. A marker on a net that the ECO routed
+# again is the ECO's own: those nets' wires are destroyed and routed again, with another order of the
+# router's nets in each round, up to TOP_ECO_REPAIR_ROUNDS rounds. R31's apply left one such marker (M6
+# spacing between a resized feed buffer's net and a VDD via landing) after the router's two iterations.
+# The session writes 5_2_route.odb, changed or not, and names the report of its last routing in
+# eco_route_report.txt for the marker comparison.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_apply.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+
+proc repair_route { report seed } {
+  set arguments {}
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  lappend arguments -or_seed $seed -droute_end_iter $::env(TOP_ECO_ROUTE_END_ITERATION)
+  log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/$report \
+    -output_maze $::env(RESULTS_DIR)/[file rootname $report]_maze.log {*}$arguments -verbose 1
+}
+
+# Routed nets named in the markers of a router report; every marker must parse
+proc marked_routed_nets { report routed } {
+  set stream [open $report r]
+  set marked [dict create]
+  set markers 0
+  set pending 0
+  while { [gets $stream line] >= 0 } {
+    if { [string trim $line] == "" } {
+      continue
+    }
+    if { [regexp {^violation type: } $line] } {
+      if { $pending } {
+        utl::error FLW 991 "ECO repair: a marker without a box in $report"
+      }
+      set pending 1
+      incr markers
+    } elseif { [regexp {^\tsrcs: (.*)$} $line -> sources] && $pending } {
+      foreach source $sources {
+        if { [string match net:* $source] && [dict exists $routed [string range $source 4 end]] } {
+          dict set marked [string range $source 4 end] 1
+        }
+      }
+    } elseif { [regexp {^\tbbox = } $line] && $pending } {
+      set pending 0
+    } elseif { ![regexp {^\tcomment: } $line] } {
+      utl::error FLW 992 "ECO repair: unparsed line in $report: $line"
+    }
+  }
+  close $stream
+  if { $pending } {
+    utl::error FLW 991 "ECO repair: a marker without a box in $report"
+  }
+  puts "ECO repair: $markers markers in $report, [dict size $marked] routed nets among them"
+  return [dict keys $marked]
+}
+
+# A session that made only Vt swaps routed nothing and leaves nothing to repair.
+set routed [dict create]
+if { [file exists $::env(RESULTS_DIR)/eco_routed_nets.txt] } {
+  set stream [open $::env(RESULTS_DIR)/eco_routed_nets.txt r]
+  while { [gets $stream line] >= 0 } {
+    if { [string trim $line] != "" } {
+      dict set routed [string trim $line] 1
+    }
+  }
+  close $stream
+}
+if { [dict size $routed] == 0 } {
+  puts "ECO repair: the apply session routed no net"
+  write_db $::env(RESULTS_DIR)/5_2_route.odb
+  exit
+}
+
+set report 5_2_eco_route_drc.rpt
+set round 0
+while { 1 } {
+  set marked [marked_routed_nets $::env(REPORTS_DIR)/$report $routed]
+  if { [llength $marked] == 0 } {
+    break
+  }
+  incr round
+  if { $round > $::env(TOP_ECO_REPAIR_ROUNDS) } {
+    utl::error FLW 994 "ECO repair: markers stay on [join $marked { }] after $::env(TOP_ECO_REPAIR_ROUNDS) rounds"
+  }
+  foreach name $marked {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      utl::error FLW 995 "ECO repair: no net $name"
+    }
+    puts "ECO repair: round $round routes $name again"
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set report 5_2_eco_repair_${round}_drc.rpt
+  repair_route $report [expr { $round + 1 }]
+  if { ![design_is_routed] } {
+    utl::error FLW 996 "ECO repair: the design has unrouted nets after round $round"
+  }
+}
+puts "ECO repair: $round rounds; last router report $report"
+set stream [open $::env(RESULTS_DIR)/eco_route_report.txt w]
+puts $stream $report
+close $stream
+write_db $::env(RESULTS_DIR)/5_2_route.odb
