@@ -414,11 +414,12 @@ A path that the Vt swaps leave failing therefore takes another drive of the same
 That cell is legalised with every other cell held in place, and only its nets are routed again, within the global routes that the database keeps.
 A hold miss that no slower cell can mend gets a buffer ahead of its pin. The apply session runs the global router incrementally around its edits, so that the new nets get global routes and the others keep theirs.
 
-The ECO runs in three sessions, chosen by ``ECO_PHASE``:
+The ECO runs in three sessions, chosen by ``ECO_PHASE``, and a repair session after them:
 
 - ``plan`` extracts, decides the swaps and writes them to ``eco_swaps.txt``.
-- ``apply`` makes the swaps on the routed database as it came and routes the sized cells' nets.
-- ``markers`` runs the same router pass on the unchanged routed database, as the reference for the router's markers after the apply session.
+- ``apply`` makes the swaps on the routed database as it came and routes the sized cells' nets. Its result is kept as ``5_2_route_apply.odb``.
+- ``markers`` runs the same router pass on the unchanged routed database, as the reference for the router's markers after the apply session. It needs only the starting database, so it runs beside the others.
+- The repair session (``eco_repair.tcl``) reads the apply session's router report. A marker on a net that the ECO routed again is the ECO's own: those nets' wires are destroyed and routed again, with another order of the router's nets in each round, up to two rounds. The marker comparison then reads the report of the last routing. In run R31 the apply session left one such marker, an M6 spacing between a resized feed buffer's net and a VDD via landing, after the router's two iterations.
 
 The plan session never writes the database, because the extraction takes the router's patches off the wires in memory, and a database written after it lost them (11,476 M2 minimum-area markers in run R13).
 
