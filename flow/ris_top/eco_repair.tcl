@@ -1,8 +1,11 @@
 # ECO ROUTE REPAIR
 # Reads the apply session's routed database and its router report. A marker on a net that the ECO routed
 # again is the ECO's own: those nets' wires are destroyed and routed again, with another order of the
-# router's nets in each round, up to TOP_ECO_REPAIR_ROUNDS rounds. R31's apply left one such marker (M6
-# spacing between a resized feed buffer's net and a VDD via landing) after the router's two iterations.
+# router's nets in each round, up to TOP_ECO_REPAIR_ROUNDS rounds. While they are routed, an obstruction on
+# the marker's layer fills the marker's box, stretched by 50 nm along its length, so that the wire keeps
+# its spacing from the other shape; the obstructions are removed before the database is written. R31's
+# apply left one such marker (M6 spacing between a resized feed buffer's net and a VDD via landing) after
+# the router's two iterations, and routing that net again without the obstruction gave the same marker.
 # The session writes 5_2_route.odb, changed or not, and names the report of its last routing in
 # eco_route_report.txt for the marker comparison.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -22,12 +25,14 @@ proc repair_route { report seed } {
     -output_maze $::env(RESULTS_DIR)/[file rootname $report]_maze.log {*}$arguments -verbose 1
 }
 
-# Routed nets named in the markers of a router report; every marker must parse
+# Routed nets named in the markers of a router report, and those markers' boxes; every marker must parse
 proc marked_routed_nets { report routed } {
   set stream [open $report r]
   set marked [dict create]
+  set boxes {}
   set markers 0
   set pending 0
+  set hit 0
   while { [gets $stream line] >= 0 } {
     if { [string trim $line] == "" } {
       continue
@@ -37,14 +42,20 @@ proc marked_routed_nets { report routed } {
         utl::error FLW 991 "ECO repair: a marker without a box in $report"
       }
       set pending 1
+      set hit 0
       incr markers
     } elseif { [regexp {^\tsrcs: (.*)$} $line -> sources] && $pending } {
       foreach source $sources {
         if { [string match net:* $source] && [dict exists $routed [string range $source 4 end]] } {
           dict set marked [string range $source 4 end] 1
+          set hit 1
         }
       }
-    } elseif { [regexp {^\tbbox = } $line] && $pending } {
+    } elseif { [regexp {^\tbbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $line \
+                 -> x1 y1 x2 y2 layer] && $pending } {
+      if { $hit } {
+        lappend boxes [list $layer $x1 $y1 $x2 $y2]
+      }
       set pending 0
     } elseif { ![regexp {^\tcomment: } $line] } {
       utl::error FLW 992 "ECO repair: unparsed line in $report: $line"
@@ -55,7 +66,31 @@ proc marked_routed_nets { report routed } {
     utl::error FLW 991 "ECO repair: a marker without a box in $report"
   }
   puts "ECO repair: $markers markers in $report, [dict size $marked] routed nets among them"
-  return [dict keys $marked]
+  return [list [dict keys $marked] $boxes]
+}
+
+# An obstruction over a marker's box, stretched by 50 nm at both ends of its longer side
+proc marker_obstruction { box } {
+  lassign $box layer_name x1 y1 x2 y2
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  if { $layer == "NULL" } {
+    utl::error FLW 997 "ECO repair: no layer $layer_name"
+  }
+  set units [$block getDbUnitsPerMicron]
+  foreach name {x1 y1 x2 y2} {
+    set $name [expr { round([set $name] * $units) }]
+  }
+  set stretch [expr { round(0.05 * $units) }]
+  if { $x2 - $x1 >= $y2 - $y1 } {
+    set x1 [expr { $x1 - $stretch }]
+    set x2 [expr { $x2 + $stretch }]
+  } else {
+    set y1 [expr { $y1 - $stretch }]
+    set y2 [expr { $y2 + $stretch }]
+  }
+  puts "ECO repair: obstruction on $layer_name at ($x1 $y1) ($x2 $y2) in database units"
+  return [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
 }
 
 # A session that made only Vt swaps routed nothing and leaves nothing to repair.
@@ -77,8 +112,9 @@ if { [dict size $routed] == 0 } {
 
 set report 5_2_eco_route_drc.rpt
 set round 0
+set obstructions {}
 while { 1 } {
-  set marked [marked_routed_nets $::env(REPORTS_DIR)/$report $routed]
+  lassign [marked_routed_nets $::env(REPORTS_DIR)/$report $routed] marked boxes
   if { [llength $marked] == 0 } {
     break
   }
@@ -96,11 +132,17 @@ while { 1 } {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  foreach box $boxes {
+    lappend obstructions [marker_obstruction $box]
+  }
   set report 5_2_eco_repair_${round}_drc.rpt
   repair_route $report [expr { $round + 1 }]
   if { ![design_is_routed] } {
     utl::error FLW 996 "ECO repair: the design has unrouted nets after round $round"
   }
+}
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
 }
 puts "ECO repair: $round rounds; last router report $report"
 set stream [open $::env(RESULTS_DIR)/eco_route_report.txt w]
