@@ -5,7 +5,11 @@
 # the marker's layer fills the marker's box, stretched by 50 nm along its length, so that the wire keeps
 # its spacing from the other shape; the obstructions are removed before the database is written. R31's
 # apply left one such marker (M6 spacing between a resized feed buffer's net and a VDD via landing) after
-# the router's two iterations, and routing that net again without the obstruction gave the same marker.
+# the router's two iterations, and routing that net again without the obstruction gave the same marker;
+# with the obstruction the router shorted it, since the net's global route holds it to that M6 row. Each
+# round therefore also routes again every signal net without a non-default rule whose global route on the
+# marker's layer comes within 0.6 um of the marker, so that the row's tracks can be dealt anew. The marker
+# comparison judges all of these nets, listed in eco_checked_nets.txt.
 # The session writes 5_2_route.odb, changed or not, and names the report of its last routing in
 # eco_route_report.txt for the marker comparison.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -69,6 +73,33 @@ proc marked_routed_nets { report routed } {
   return [list [dict keys $marked] $boxes]
 }
 
+# Signal nets whose global route on the marker's layer comes within 0.6 um of its box
+proc neighbour_nets { box } {
+  lassign $box layer_name x1 y1 x2 y2
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set margin 0.6
+  set wx1 [expr { round(($x1 - $margin) * $units) }]
+  set wy1 [expr { round(($y1 - $margin) * $units) }]
+  set wx2 [expr { round(($x2 + $margin) * $units) }]
+  set wy2 [expr { round(($y2 + $margin) * $units) }]
+  set nets {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [$net getNonDefaultRule] != "NULL" } {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set guide_box [$guide getBox]
+      if { [[$guide getLayer] getName] == $layer_name && [$guide_box xMax] > $wx1 && [$guide_box xMin] < $wx2 \
+             && [$guide_box yMax] > $wy1 && [$guide_box yMin] < $wy2 } {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
 # An obstruction over a marker's box, stretched by 50 nm at both ends of its longer side
 proc marker_obstruction { box } {
   lassign $box layer_name x1 y1 x2 y2
@@ -106,6 +137,7 @@ if { [file exists $::env(RESULTS_DIR)/eco_routed_nets.txt] } {
 }
 if { [dict size $routed] == 0 } {
   puts "ECO repair: the apply session routed no net"
+  close [open $::env(RESULTS_DIR)/eco_checked_nets.txt w]
   write_db $::env(RESULTS_DIR)/5_2_route.odb
   exit
 }
@@ -134,6 +166,13 @@ while { 1 } {
   }
   foreach box $boxes {
     lappend obstructions [marker_obstruction $box]
+    foreach net [neighbour_nets $box] {
+      if { [$net getWire] != "NULL" } {
+        puts "ECO repair: round $round routes [$net getName] again, beside the marker"
+        odb::dbWire_destroy [$net getWire]
+        dict set routed [$net getName] 1
+      }
+    }
   }
   set report 5_2_eco_repair_${round}_drc.rpt
   repair_route $report [expr { $round + 1 }]
@@ -145,6 +184,9 @@ foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
 }
 puts "ECO repair: $round rounds; last router report $report"
+set stream [open $::env(RESULTS_DIR)/eco_checked_nets.txt w]
+puts $stream [join [dict keys $routed] "\n"]
+close $stream
 set stream [open $::env(RESULTS_DIR)/eco_route_report.txt w]
 puts $stream $report
 close $stream

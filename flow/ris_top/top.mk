@@ -103,7 +103,7 @@ $(TOP_ECO_RESULTS)/5_2_route_apply.odb: $(TOP_RESULTS_DIR)/5_2_route.odb $(TOP_R
 	done
 	cp $(TOP_ECO_RESULTS)/5_2_route.odb $@
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_2_route_apply.odb $(TOP_FLOW_DIR)/eco_repair.tcl
-	rm -f $(TOP_ECO_RESULTS)/eco_route_report.txt
+	rm -f $(TOP_ECO_RESULTS)/eco_route_report.txt $(TOP_ECO_RESULTS)/eco_checked_nets.txt
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_repair \
 	  TOP_ECO_REPAIR_ROUNDS=$(TOP_ECO_REPAIR_ROUNDS)
 	$(TOP_ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
@@ -121,7 +121,7 @@ $(TOP_ECO_REPORTS)/5_2_eco_reload_drc.rpt: $(TOP_ECO_RESULTS)/5_2_route_apply.od
 $(TOP_ECO_REPORTS)/eco_markers.txt: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_REPORTS)/5_2_eco_reload_drc.rpt $(TOP_PROJECT)/scripts/eco_markers.py
 	if [ -s $(TOP_ECO_RESULTS)/eco_routed_nets.txt ]; then \
 	  $(PYTHON_EXE) $(TOP_PROJECT)/scripts/eco_markers.py $(TOP_ECO_REPORTS)/5_2_eco_reload_drc.rpt \
-	    $(TOP_ECO_REPORTS)/$$(cat $(TOP_ECO_RESULTS)/eco_route_report.txt) $(TOP_ECO_RESULTS)/eco_routed_nets.txt > $@.tmp \
+	    $(TOP_ECO_REPORTS)/$$(cat $(TOP_ECO_RESULTS)/eco_route_report.txt) $(TOP_ECO_RESULTS)/eco_checked_nets.txt > $@.tmp \
 	  || { cat $@.tmp; exit 1; }; \
 	else \
 	  echo "no cell was sized; no net was routed again" > $@.tmp; \
