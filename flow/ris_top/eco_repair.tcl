@@ -5,11 +5,10 @@
 # the marker's layer fills the marker's box, stretched by 50 nm along its length, so that the wire keeps
 # its spacing from the other shape; the obstructions are removed before the database is written. R31's
 # apply left one such marker (M6 spacing between a resized feed buffer's net and a VDD via landing) after
-# the router's two iterations, and routing that net again without the obstruction gave the same marker;
-# with the obstruction the router shorted it, since the net's global route holds it to that M6 row. Each
-# round therefore also routes again every signal net without a non-default rule whose global route on the
-# marker's layer comes within 0.6 um of the marker, so that the row's tracks can be dealt anew. The marker
-# comparison judges all of these nets, listed in eco_checked_nets.txt.
+# the router's two iterations. Routed again alone, the net took the same track; with the obstruction, the
+# router shorted it, because the net's global route holds it to that M6 row and the row's other tracks are
+# taken. Each round therefore also widens the marked net's global route on the marker's layer by one row of
+# global-route cells on each side, within 1 um of the marker, so that the router may leave that row.
 # The session writes 5_2_route.odb, changed or not, and names the report of its last routing in
 # eco_route_report.txt for the marker comparison.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -29,14 +28,15 @@ proc repair_route { report seed } {
     -output_maze $::env(RESULTS_DIR)/[file rootname $report]_maze.log {*}$arguments -verbose 1
 }
 
-# Routed nets named in the markers of a router report, and those markers' boxes; every marker must parse
+# Routed nets named in the markers of a router report, and those markers' boxes with a routed net of each;
+# every marker must parse
 proc marked_routed_nets { report routed } {
   set stream [open $report r]
   set marked [dict create]
   set boxes {}
   set markers 0
   set pending 0
-  set hit 0
+  set hit ""
   while { [gets $stream line] >= 0 } {
     if { [string trim $line] == "" } {
       continue
@@ -46,19 +46,19 @@ proc marked_routed_nets { report routed } {
         utl::error FLW 991 "ECO repair: a marker without a box in $report"
       }
       set pending 1
-      set hit 0
+      set hit ""
       incr markers
     } elseif { [regexp {^\tsrcs: (.*)$} $line -> sources] && $pending } {
       foreach source $sources {
         if { [string match net:* $source] && [dict exists $routed [string range $source 4 end]] } {
           dict set marked [string range $source 4 end] 1
-          set hit 1
+          set hit [string range $source 4 end]
         }
       }
     } elseif { [regexp {^\tbbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $line \
                  -> x1 y1 x2 y2 layer] && $pending } {
-      if { $hit } {
-        lappend boxes [list $layer $x1 $y1 $x2 $y2]
+      if { $hit != "" } {
+        lappend boxes [list $layer $x1 $y1 $x2 $y2 $hit]
       }
       set pending 0
     } elseif { ![regexp {^\tcomment: } $line] } {
@@ -73,31 +73,43 @@ proc marked_routed_nets { report routed } {
   return [list [dict keys $marked] $boxes]
 }
 
-# Signal nets whose global route on the marker's layer comes within 0.6 um of its box
-proc neighbour_nets { box } {
+# The marked net's global route on the marker's layer, within 1 um of the marker, widened by one cell of
+# the global route on each side across the layer's direction
+proc widen_guides { net box } {
   lassign $box layer_name x1 y1 x2 y2
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set margin 0.6
-  set wx1 [expr { round(($x1 - $margin) * $units) }]
-  set wy1 [expr { round(($y1 - $margin) * $units) }]
-  set wx2 [expr { round(($x2 + $margin) * $units) }]
-  set wy2 [expr { round(($y2 + $margin) * $units) }]
-  set nets {}
-  foreach net [$block getNets] {
-    if { [$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [$net getNonDefaultRule] != "NULL" } {
+  set wx1 [expr { round(($x1 - 1.0) * $units) }]
+  set wy1 [expr { round(($y1 - 1.0) * $units) }]
+  set wx2 [expr { round(($x2 + 1.0) * $units) }]
+  set wy2 [expr { round(($y2 + 1.0) * $units) }]
+  set added 0
+  foreach guide [$net getGuides] {
+    set layer [$guide getLayer]
+    set gbox [$guide getBox]
+    if { [$layer getName] != $layer_name || [$gbox xMax] <= $wx1 || [$gbox xMin] >= $wx2
+         || [$gbox yMax] <= $wy1 || [$gbox yMin] >= $wy2 } {
       continue
     }
-    foreach guide [$net getGuides] {
-      set guide_box [$guide getBox]
-      if { [[$guide getLayer] getName] == $layer_name && [$guide_box xMax] > $wx1 && [$guide_box xMin] < $wx2 \
-             && [$guide_box yMax] > $wy1 && [$guide_box yMin] < $wy2 } {
-        lappend nets $net
-        break
-      }
+    set gx1 [$gbox xMin]
+    set gy1 [$gbox yMin]
+    set gx2 [$gbox xMax]
+    set gy2 [$gbox yMax]
+    if { [$layer getDirection] == "HORIZONTAL" } {
+      set step [expr { $gy2 - $gy1 }]
+      set gy1 [expr { $gy1 - $step }]
+      set gy2 [expr { $gy2 + $step }]
+    } else {
+      set step [expr { $gx2 - $gx1 }]
+      set gx1 [expr { $gx1 - $step }]
+      set gx2 [expr { $gx2 + $step }]
     }
+    set rect [odb::Rect]
+    $rect init $gx1 $gy1 $gx2 $gy2
+    odb::dbGuide_create $net $layer [$guide getViaLayer] $rect 0
+    incr added
   }
-  return $nets
+  puts "ECO repair: [$net getName] has $added global-route boxes widened on $layer_name"
 }
 
 # An obstruction over a marker's box, stretched by 50 nm at both ends of its longer side
@@ -145,6 +157,7 @@ if { [dict size $routed] == 0 } {
 set report 5_2_eco_route_drc.rpt
 set round 0
 set obstructions {}
+set placed {}
 while { 1 } {
   lassign [marked_routed_nets $::env(REPORTS_DIR)/$report $routed] marked boxes
   if { [llength $marked] == 0 } {
@@ -165,14 +178,13 @@ while { 1 } {
     }
   }
   foreach box $boxes {
-    lappend obstructions [marker_obstruction $box]
-    foreach net [neighbour_nets $box] {
-      if { [$net getWire] != "NULL" } {
-        puts "ECO repair: round $round routes [$net getName] again, beside the marker"
-        odb::dbWire_destroy [$net getWire]
-        dict set routed [$net getName] 1
-      }
+    lassign $box layer_name
+    if { [[[ord::get_db_tech] findLayer $layer_name] getType] != "ROUTING" || [lsearch -exact $placed $box] >= 0 } {
+      continue
     }
+    lappend placed $box
+    lappend obstructions [marker_obstruction [lrange $box 0 4]]
+    widen_guides [$block findNet [lindex $box 5]] [lrange $box 0 4]
   }
   set report 5_2_eco_repair_${round}_drc.rpt
   repair_route $report [expr { $round + 1 }]
