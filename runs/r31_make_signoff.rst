@@ -43,9 +43,25 @@ before the ECO were up to date. That apply session stopped (FLW-0982), and the m
    * - top, finish and sign-off timing check
      - to 19:52, then ``signoff run --only slack`` with its own output folder
      - PASS, 45 of 45 items, setup +11.1 ps, hold +4.5 ps
-   * - top, ECO marker reference, sign-off run, own checks
-     - from 19:52
-     - had not ended when the session closed
+   * - top, ECO marker reference and comparison
+     - 19:52 to 20:30
+     - FAIL: 453 markers after the ECO against 452 on the plain reload, one on a routed net (M6 spacing between
+       ``feed_146_net21891`` and VDD); the make stopped
+   * - top, repair session at ``53f9b42`` (make started again at 21:14)
+     - 21:18 to 22:05
+     - round 1 (the net routed again, another net order): the same marker; round 2 stopped
+   * - top, repair session at ``6c668f2``
+     - 22:06 to 22:45
+     - round 1 with an obstruction over the marker: the same marker, and the wire shorts the obstruction
+   * - top, repair session at ``6740733``
+     - 23:01 to 00:02
+     - round 1 with the 26 signal nets beside the marker routed again: 519 markers, 10 of them on routed nets;
+       round 2 read 3,198 markers at 80% of its first pass and was stopped
+   * - top, repair session at ``b08346b``
+     - 00:03 to 01:25
+     - round 1 with the marked net's global route widened by one row on each side: the same marker and the short
+       with the obstruction; round 2, with a second obstruction over the wire's own track: 908 markers, the same
+       marker twice; the session stopped (FLW-0994) and so did the make
 
 The top's global routing and detailed routing
 ---------------------------------------------
@@ -106,6 +122,54 @@ as the global-route repair does.
 With the incremental global route the router's input held 266,115 guides, the session made its swaps in one
 attempt, and the design was fully routed after the second pass.
 
+The ECO's marker comparison and the repair session
+--------------------------------------------------
+
+The apply session's router ends after its second pass, because on a reloaded database it reads some 450 markers
+that the flow's own routing ended without, and later passes only move those about (R17). Its report held 453 markers.
+The same router pass on the unchanged routed database held 452, and the comparison failed on the one more:
+
+.. code-block:: text
+
+   FAIL marker on a routed net: Metal Spacing on M6 at (313.632, 123.872) net:VDD net:feed_146_net21891
+   453 markers after the ECO, 452 on the plain reload, 15 nets routed again, 1 failures
+
+The net joins ``feed_14621897``, a feed buffer that the plan sized (0.054 um legalisation move, then made SLVT), to
+``u_bank5/scan_in[5]``. Its global route holds it to an M6 row of global-route cells from x = 310.65 to 314.64 um,
+and the router laid it on the track at y = 123.856 um, whose upper edge stands 31 nm below a 288 by 54 nm VDD via
+landing on M6, one of the column that joins an M7 strap at x = 313.78 um to the rails. The kit's M6 spacing table
+asks for 72 nm beside a shape wider than 33 nm.
+
+The make now keeps the apply session's routed database (``5_2_route_apply.odb``) and runs a repair session after it,
+and the reference reload is a stage of its own that needs only the starting database. Each try below started the
+make again in the same clone, from the apply session's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair round
+     - router markers
+     - on the routed nets
+   * - the marked net routed again, another order of the router's nets
+     - 453
+     - the same marker
+   * - and an obstruction over the marker's box
+     - 454
+     - the same marker, and a short with the obstruction
+   * - and the 26 signal nets whose global route passes within 0.6 um routed again
+     - 519
+     - 10 markers on those nets
+   * - the marked net routed again, the obstruction, and its global route widened by one row on each side
+     - 454
+     - the same marker, and a short with the obstruction
+   * - a second round of the same, with a second obstruction over the wire's own track
+     - 908
+     - the same marker twice
+
+The router laid the wire on the same track every time it routed the net alone, whatever its order, obstruction or
+global route. Why it does so is not found: the session destroys the net's wire before each round, and the routed database
+was not read between rounds.
+
 The top's sign-off timing and flat timing
 -----------------------------------------
 
@@ -154,6 +218,8 @@ Not run
 -------
 
 The top's full ``signoff run``, the project's own checks (flat timing in the shift and capture modes among them), the
-hand-off and the release bars had not run when the session closed, so no level of the head is newly signed off and
-the skew row stays in ``signoff/pending``. The routed picture is ``r31_ris_top_routed.png``, drawn from the final GDS by
-the flow's picture script; the partition's database is R29's, whose picture is ``r29_ris_bank_routed.png``.
+hand-off and the release bars did not run on this layout, because the make stops at the ECO's marker comparison, so
+no level of the head is newly signed off and the skew row stays in ``signoff/pending``. The partition's sign-off ran
+with each start of the make and passed every time (28 checks). The routed picture is ``r31_ris_top_routed.png``,
+drawn from the final GDS of the apply session's database (with the marker) by the flow's picture script; the
+partition's database is R29's, whose picture is ``r29_ris_bank_routed.png``.

@@ -21,7 +21,7 @@ Layout pictures are in `runs/`. The top's routed picture is R27's, and its place
 The project's own checks passed on the same layout when they counted skew across the hierarchy at the registers alone. Counted over every clock pin, as the flat-timing script now does, the partitions' SRAM clock pins arrive ahead of the registers and the skew is at least 144.7 ps at SS, against 100 ps: release 1.0 misses the skew limit (R27's clock budget in the plan).
 Release 1.0 also returns a wrong status or read data, or takes a write twice, when a core reset meets a transfer to a core register (see the interface specification, What a core reset does).
 
-The head of `main` repairs the register handshake across a core reset (commit `d160189`, bench run `reg_reset`) and at a power-up where `core_clk` starts after the APB side is in use (commit `f8db2f0`, bench run `reg_power_up`), balances each partition's SRAM clock branches to the median arrival of its registers (commit `b2667d6`), rebuilds the top's long feeds between its scan pins and the partitions as repeated lines after the global-route repair (commits `2e2c496` and `560c63b`), lets the ECO's apply session recover when its router finds a pin without an access point (commit `104c05b`), and puts a hold buffer ahead of a pin whose hold miss no slower cell mends (commits `d2d49ce` and `2b2581f`). It is not signed off. Run R31 (`make -j2 signoff` on the head) signed off the partition, routed the top with 0 markers, and ran its ECO with two hold buffers; the sign-off command's timing check on that top (`--only slack`, its own output folder) passes every mode and corner with setup at +11.1 ps and hold at +4.5 ps. Flat timing of both final netlists on that layout in functional mode (the project's script, run outside the make flow on the sign-off extraction) passes at SS and FF: the skew over every clock pin, the 32 SRAM clock pins included, is 95.4 ps at SS and 84.7 ps at FF, within the 100 ps limit, setup +7.0 ps and hold +4.5 ps. The top's full sign-off run, the project's own checks and the hand-off had not run when the session closed, so the skew row stays in `signoff/pending` (R28 to R31 under Known weaknesses below; R31's record is `runs/r31_make_signoff.rst`).
+The head of `main` repairs the register handshake across a core reset (commit `d160189`, bench run `reg_reset`) and at a power-up where `core_clk` starts after the APB side is in use (commit `f8db2f0`, bench run `reg_power_up`), balances each partition's SRAM clock branches to the median arrival of its registers (commit `b2667d6`), rebuilds the top's long feeds between its scan pins and the partitions as repeated lines after the global-route repair (commits `2e2c496` and `560c63b`), lets the ECO's apply session recover when its router finds a pin without an access point (commit `104c05b`), and puts a hold buffer ahead of a pin whose hold miss no slower cell mends (commits `d2d49ce` and `2b2581f`). It is not signed off. Run R31 (`make -j2 signoff` on the head) signed off the partition, routed the top with 0 markers, and ran its ECO with two hold buffers; the sign-off command's timing check on that top (`--only slack`, its own output folder) passes every mode and corner with setup at +11.1 ps and hold at +4.5 ps. Flat timing of both final netlists on that layout in functional mode (the project's script, run outside the make flow on the sign-off extraction) passes at SS and FF: the skew over every clock pin, the 32 SRAM clock pins included, is 95.4 ps at SS and 84.7 ps at FF, within the 100 ps limit, setup +7.0 ps and hold +4.5 ps. The make then stopped at the ECO's marker comparison: the apply session's router left one marker on a net that it routed again, an M6 spacing of 31 nm between a resized feed buffer's net and a 54 nm wide VDD via landing, beside which the kit's spacing table asks for 72 nm. A repair session after the apply session (commits `53f9b42` to `b08346b`) routes such nets again, but in four tries on R31's database the router laid the wire on the same track each time it routed that net alone, so the top's full sign-off run, the project's own checks and the hand-off have not run on R31, and the skew row stays in `signoff/pending` (R28 to R31 under Known weaknesses below; R31's record is `runs/r31_make_signoff.rst`).
 
 The RTL was frozen at commit `fadb6d4`, and `d160189` is the one logic change since (see the plan, RTL freeze). `doc/release.rst` says what the release holds, and [runs/runs.rst](runs/runs.rst) lists every run with its commit.
 
@@ -72,6 +72,7 @@ Figures marked as placed or synthesized are estimates before extraction, and eve
 - The command draws each partition's current at the midpoints of its M6 supply pins, so the top's worst drop lies at the centres of partitions 2 and 6, 6.1 um from the nearest M7 strap (R26). The grid meets the limit with M8 pairs every 5.4 um and seven rows of bumps, which the chip must provide as the integration notes give them.
 - The partition's own drop check loads each of its eight positions with the heaviest partition's activity (23.5 mW), against the 28.42 mW that the command counts (R27). The own power-ratio script reads the top's cells 1.4 mW above the command, which we have not traced (R26).
 - The ECO's marker check compares the router's markers after the ECO with those of the same router pass on the unchanged routed database; 467 markers appear in both and are not judged (R27).
+- The ECO's router ends after its second pass, and on R31's database it left an M6 spacing marker (31 nm, where the kit's spacing table asks for 72 nm beside the 54 nm wide landing) between `feed_146_net21891` and a VDD via landing, which fails the ECO's marker check and stops `make signoff` before the top's sign-off run. The repair session routes such a net again with another net order, an obstruction over the marker and a wider global route; on R31's database none of these moved the wire off its track, and routing the 26 neighbouring nets again as well raised the markers from 453 to 519 (R31). The cause in the router is not found.
 - Cells: 300,914 in all against the estimate of about 225,000, mostly the hold buffers on the partitions' scan links.
 - `scan_out[124]` keeps +23.6 ps of functional setup at sign-off against the project's own 30 ps port margin, and three scan inputs into partition 7 keep less than the ECO's 8 ps of hold through the partition's view; the plan's Clocks section gives why neither needs more (R25, R27).
 
