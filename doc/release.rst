@@ -13,6 +13,6 @@ The integration notes describe what the chip needs of ``ris_top`` and what ``ris
 Open at this release:
 
 - Skew across the hierarchy misses the 100 ps limit: counted over every clock pin, the SRAMs' included, it is at least 144.7 ps at SS, because each partition clocks its SRAMs about 107 ps ahead of its median register. The registers alone spread over 99.0 ps at SS, and the worst hold across the hierarchy in flat timing is 1.3 ps at FF.
-- A core reset during a transfer to a core register can give a refused ``STRIPE`` write a status of accepted, take a write twice, or return the reset value to a ``STRIPE`` read. The repair is on ``main`` at commit ``d160189`` and is not in this release's layout.
+- A core reset during a transfer to a core register can give a refused ``STRIPE`` write a status of accepted, take a write twice, or return the reset value to a ``STRIPE`` read. The repair is on ``main`` (commits ``d160189`` and ``f8db2f0``) and is not in this release's layout.
 - DRC at the top is checked by the sign-off command in sampled windows only (398 of 1,988).
 - The partitions' hold buffers on scan links (about 10,000 of the 35,191 cells in each partition), the typical-only SRAM view, the scalar reset arcs in the top's Liberty views and the other weaknesses that the README lists.

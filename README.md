@@ -23,7 +23,7 @@ Release 1.0 also returns a wrong status or read data, or takes a write twice, wh
 
 The head of `main` repairs the register handshake across a core reset (commit `d160189`, bench run `reg_reset`) and at a power-up where `core_clk` starts after the APB side is in use (commit `f8db2f0`, bench run `reg_power_up`), balances each partition's SRAM clock branches to the median arrival of its registers (commit `b2667d6`), rebuilds the top's long feeds between its scan pins and the partitions as repeated lines after the global-route repair (commits `2e2c496` and `560c63b`), lets the ECO's apply session recover when its router finds a pin without an access point (commit `104c05b`), and puts a hold buffer ahead of a pin whose hold miss no slower cell mends (commits `d2d49ce` and `2b2581f`). It is not signed off. Run R31 (`make -j2 signoff` on the head) signed off the partition, routed the top with 0 markers, and ran its ECO with two hold buffers; the sign-off command's timing check on that top (`--only slack`, its own output folder) passes every mode and corner with setup at +11.1 ps and hold at +4.5 ps. Flat timing of both final netlists on that layout in functional mode (the project's script, run outside the make flow on the sign-off extraction) passes at SS and FF: the skew over every clock pin, the 32 SRAM clock pins included, is 95.4 ps at SS and 84.7 ps at FF, within the 100 ps limit, setup +7.0 ps and hold +4.5 ps. The make then stopped at the ECO's marker comparison: the apply session's router left one marker on a net that it routed again, an M6 spacing of 31 nm between a resized feed buffer's net and a 54 nm wide VDD via landing, beside which the kit's spacing table asks for 72 nm. A repair session after the apply session (commits `53f9b42` to `b08346b`) routes such nets again, but in four tries on R31's database the router laid the wire on the same track each time it routed that net alone, so the top's full sign-off run, the project's own checks and the hand-off have not run on R31, and the skew row stays in `signoff/pending` (R28 to R31 under Known weaknesses below; R31's record is `runs/r31_make_signoff.rst`).
 
-The RTL was frozen at commit `fadb6d4`, and `d160189` is the one logic change since (see the plan, RTL freeze). `doc/release.rst` says what the release holds, and [runs/runs.rst](runs/runs.rst) lists every run with its commit.
+The RTL was frozen at commit `fadb6d4`, and `d160189` and `f8db2f0` are the logic changes since (see the plan, RTL freeze). `doc/release.rst` says what the release holds, and [runs/runs.rst](runs/runs.rst) lists every run with its commit.
 
 ## Targets and results
 
