@@ -3,12 +3,15 @@
 # again is the ECO's own: those nets' wires are destroyed and routed again, with another order of the
 # router's nets in each round, up to TOP_ECO_REPAIR_ROUNDS rounds. While they are routed, an obstruction on
 # the marker's layer fills the marker's box, stretched by 50 nm along its length, so that the wire keeps
-# its spacing from the other shape; the obstructions are removed before the database is written. R31's
-# apply left one such marker (M6 spacing between a resized feed buffer's net and a VDD via landing) after
-# the router's two iterations. Routed again alone, the net took the same track; with the obstruction, the
-# router shorted it, because the net's global route holds it to that M6 row and the row's other tracks are
-# taken. Each round therefore also widens the marked net's global route on the marker's layer by one row of
-# global-route cells on each side, within 1 um of the marker, so that the router may leave that row.
+# its spacing from the other shape; the obstructions are removed before the database is written.
+# A marked net that the starting database (5_2_route_base.odb, routed without markers) holds is routed
+# along the path of its wire there: its global route is replaced by one global-route box for each wire
+# segment and via of that wire, so that the router finds again the tracks that the net held before the ECO,
+# which the ECO's destroying of its wire set free. The global route of the apply session can hold a net to
+# rows whose free tracks all pass too near a power via landing (R31: an M6 spacing of 31 nm beside a 54 nm
+# wide VDD landing, where the kit asks for 72 nm), while the net's wire before the ECO crossed there on M4.
+# A marked net that the starting database does not hold (a hold buffer's new net) has its global route
+# widened by one row of global-route cells on each side of the marker's layer, within 1 um of the marker.
 # The session writes 5_2_route.odb, changed or not, and names the report of its last routing in
 # eco_route_report.txt for the marker comparison.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -112,6 +115,87 @@ proc widen_guides { net box } {
   puts "ECO repair: [$net getName] has $added global-route boxes widened on $layer_name"
 }
 
+# Global-route boxes of a net's wire in another database: one box for each wire segment on its layer and
+# one at each via on both of its layers, as layer name and box in database units
+proc wire_boxes { net } {
+  set boxes {}
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return $boxes
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set last {}
+  while { 1 } {
+    set op [$decoder next]
+    if { $op == 12 } {
+      break
+    }
+    if { $op == 0 || $op == 1 || $op == 2 } {
+      # a path, a junction or a short: a new start on the decoder's layer
+      set layer [$decoder getLayer]
+      set last {}
+    } elseif { $op == 3 || $op == 4 || $op == 5 } {
+      set point [lrange [$decoder getPoint] 0 1]
+      if { [llength $last] == 2 } {
+        lassign $last x1 y1
+        lassign $point x2 y2
+        lappend boxes [list [$layer getName] [expr { min($x1, $x2) }] [expr { min($y1, $y2) }] \
+          [expr { max($x1, $x2) + 1 }] [expr { max($y1, $y2) + 1 }]]
+      }
+      set last $point
+    } elseif { $op == 6 || $op == 7 } {
+      set via [expr { $op == 6 ? [$decoder getVia] : [$decoder getTechVia] }]
+      if { [llength $last] != 2 } {
+        utl::error FLW 998 "ECO repair: a via without a point in the wire of [$net getName]"
+      }
+      lassign $last x y
+      set bottom [$via getBottomLayer]
+      set top [$via getTopLayer]
+      foreach via_layer [list $bottom $top] {
+        lappend boxes [list [$via_layer getName] $x $y [expr { $x + 1 }] [expr { $y + 1 }]]
+      }
+      set layer [expr { [$layer getName] == [$bottom getName] ? $top : $bottom }]
+    }
+  }
+  return $boxes
+}
+
+# The net's global route replaced by the boxes of its wire in the starting database
+proc base_guides { net base_net } {
+  set tech [ord::get_db_tech]
+  set boxes [wire_boxes $base_net]
+  if { [llength $boxes] == 0 } {
+    return 0
+  }
+  # each layer's via layer as the global router gave it for this net
+  set via_layers [dict create]
+  foreach guide [$net getGuides] {
+    dict set via_layers [[$guide getLayer] getName] [$guide getViaLayer]
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach box $boxes {
+    lassign $box layer_name x1 y1 x2 y2
+    set layer [$tech findLayer $layer_name]
+    if { [$layer getType] != "ROUTING" } {
+      continue
+    }
+    if { [dict exists $via_layers $layer_name] } {
+      set via_layer [dict get $via_layers $layer_name]
+    } else {
+      set via_layer [$tech findRoutingLayer [expr { min([$layer getRoutingLevel] + 1, [$tech getRoutingLayerCount]) }]]
+    }
+    set rect [odb::Rect]
+    $rect init $x1 $y1 $x2 $y2
+    odb::dbGuide_create $net $layer $via_layer $rect 0
+  }
+  puts "ECO repair: [$net getName] takes [llength $boxes] global-route boxes from its wire in the starting database"
+  return 1
+}
+
 # An obstruction over a marker's box, stretched by 50 nm at both ends of its longer side
 proc marker_obstruction { box } {
   lassign $box layer_name x1 y1 x2 y2
@@ -154,6 +238,15 @@ if { [dict size $routed] == 0 } {
   exit
 }
 
+# The starting database, read beside the design to give marked nets the path of their wire before the ECO
+set base_path $::env(RESULTS_DIR)/5_2_route_base.odb
+if { ![file exists $base_path] } {
+  utl::error FLW 990 "ECO repair: no starting database $base_path"
+}
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $base_path
+set base_block [[$base_db getChip] getBlock]
+
 set report 5_2_eco_route_drc.rpt
 set round 0
 set obstructions {}
@@ -184,7 +277,18 @@ while { 1 } {
     }
     lappend placed $box
     lappend obstructions [marker_obstruction [lrange $box 0 4]]
-    widen_guides [$block findNet [lindex $box 5]] [lrange $box 0 4]
+  }
+  foreach name $marked {
+    set net [$block findNet $name]
+    set base_net [$base_block findNet $name]
+    if { $base_net != "NULL" && [base_guides $net $base_net] } {
+      continue
+    }
+    foreach box $boxes {
+      if { [lindex $box 5] == $name } {
+        widen_guides $net [lrange $box 0 4]
+      }
+    }
   }
   set report 5_2_eco_repair_${round}_drc.rpt
   repair_route $report [expr { $round + 1 }]
