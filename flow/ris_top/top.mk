@@ -83,6 +83,10 @@ TOP_ECO_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk \
 TOP_ECO_REPAIR_ROUNDS ?= 2
 .PHONY: top-eco
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+# The ECO's own rules stand only where the main variant is the one read: a step run again on the eco
+# variant (TOP_VARIANT=eco, as for its GDS check and images) would otherwise take the repair's routed
+# database for the starting one and start the ECO again from it.
+ifneq ($(TOP_VARIANT),$(TOP_ECO_VARIANT))
 $(TOP_ECO_RESULTS)/5_2_route_apply.odb: $(TOP_RESULTS_DIR)/5_2_route.odb $(TOP_RESULTS_DIR)/5_1_grt.sdc $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/config.mk
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS)
 	cmp -s $(TOP_RESULTS_DIR)/5_2_route.odb $(TOP_ECO_RESULTS)/5_2_route_base.odb || \
@@ -109,6 +113,7 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_2_route_apply.odb $(TOP_FLO
 	$(TOP_ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 	$(TOP_ECO_ORFS) do-gds
 	$(MAKE) -f $(TOP_FLOW_DIR)/top.mk top-gds-check TOP_VARIANT=$(TOP_ECO_VARIANT)
+endif
 
 # ECO marker comparison
 .PHONY: top-eco-markers
