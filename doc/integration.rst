@@ -3,7 +3,7 @@ Rauma-RIS integration notes
 
 ``ris_top`` is a hard block of 700.218 by 277.830 um on ASAP7, and the chip carries four of them.
 These notes give what chip integration needs beyond the interface specification: the files, the outline and pins, power, clocks, timing and test of ``ris_top``, and then what ``ris_top`` needs of its eight partitions, ``ris_bank``.
-Figures come from run R27, the clean rebuild of release 1.0, unless another run is named.
+Figures come from run R31, the build of release 1.1, unless another run is named.
 
 Hand-off files
 --------------
@@ -85,33 +85,33 @@ The chip's bumps must feed the M9 straps as the drop analysis assumed, in seven 
      - value
      - source
    * - power of the block under the workload at TT
-     - 241.7 mW, of which 227.3 mW are the eight partitions at 28.42 mW each
-     - sign-off command, R27
-   * - static drop of the top, each partition at 28.42 mW
-     - 1.691% on ``VDD``, 1.749% on ``VSS``, at the centres of partitions 2 and 6
-     - sign-off command, R27
+     - 244.2 mW, of which 229.4 mW are the eight partitions at 28.68 mW each
+     - sign-off command, R31
+   * - static drop of the top, each partition at 28.68 mW
+     - 1.707% on ``VDD``, 1.765% on ``VSS``, at the centres of partitions 2 and 6
+     - sign-off command, R31
    * - static drop of a partition, fed at the top's landing vias
-     - 0.361% on ``VDD``, 0.394% on ``VSS``, worst of eight positions
-     - own check ``partition-ir``, R27
+     - 0.410% on ``VDD``, 0.564% on ``VSS``, worst of eight positions
+     - own check ``partition-ir``, R31
    * - standard-cell power of the top at TT
-     - 15.8 mW under the workload, 2.24 mW idle (14.18%)
-     - own check ``power-ratio``, R27
+     - 16.1 mW under the workload, 2.41 mW idle (14.95%)
+     - own check ``power-ratio``, R31
    * - standard-cell power of partition 0 at TT
-     - 6.95 mW under the workload, 0.68 mW idle (9.75%)
-     - own check ``power-ratio``, R27
+     - 7.21 mW under the workload, 0.90 mW idle (12.49%)
+     - own check ``power-ratio``, R31
    * - SRAM power
      - 3 mW for each of the 32 SRAMs in the specification; the partition's sign-off figure counts 6 mW each (see the partition's power below)
      - the specification's figure
 
-The two drops add to about 2.1% of the 3% that the specification allows for each rail.
+The two drops add to about 2.3% of the 3% that the specification allows for each rail.
 The sign-off command draws each partition's current at the midpoints of its M6 supply pins, so the top's worst nodes lie on the centre lines of the two partitions farthest from an M7 strap (run R26).
 
 Clocks and resets
 -----------------
 
 ``core_clk`` runs at 946.9 ps (1,056 MHz) in functional mode and 10 ns in the scan modes, and ``apb_clk`` at 10 ns, asynchronous to it in every mode.
-Inside the block the clock reaches the registers of both levels 687.0 to 786.0 ps after the ``core_clk`` pin at SS, so the chip's tree sees a block whose insertion delay is about 0.74 ns.
-The partitions' SRAM clock pins arrive earlier, from 641.3 ps or before, so the skew over every clock pin of the block is at least 144.7 ps at SS, over the specification's 100 ps (see the open items).
+Inside the block the clock reaches every clock pin of both levels, the partitions' SRAM clock pins included, 665.3 to 760.7 ps after the ``core_clk`` pin at SS (the SRAMs' 721.2 to 731.8 ps), so the chip's tree sees a block whose insertion delay is about 0.71 ns.
+The skew over every clock pin of the block is 95.4 ps at SS and 84.7 ps at FF, within the specification's 100 ps.
 The Liberty views carry that delay in their clock-to-output and check arcs.
 
 Both resets are asynchronous and active low at the pins, and each must be held for at least four rising edges of its clock.
@@ -129,23 +129,26 @@ The block meets the specification's port budgets at sign-off: 380 ps for the req
      - worst slack
      - run
    * - setup at SS, every mode
-     - +10.1 ps (``scan_in[35]`` into partition 1)
-     - R27
+     - +8.0 ps (``scan_in[125]`` into partition 5)
+     - R31
    * - hold at FF, every mode
-     - +5.5 ps (a scan link between the response registers of ports 1 and 2)
-     - R27
+     - +4.5 ps (a scan link from partition 1's reset pipeline into port 0)
+     - R31
+   * - flat timing of both netlists, setup at SS
+     - +5.1 ps (a partition 5 register to ``scan_out[128]``)
+     - R31
    * - flat timing of both netlists, hold at FF
-     - +1.3 ps (from a partition into the top)
-     - R27
+     - +4.5 ps (from partition 5 into port 1's response registers)
+     - R31
    * - output setup at SS, ``scan_out[124]``
-     - +23.6 ps
-     - R27
+     - +47.4 ps
+     - R31
 
 The timing views come from OpenSTA's ``write_timing_model``, with the functional SDC and no driver on any port, one corner a session.
 ``write_timing_model`` gives each input one scalar setup and one scalar hold value, timed at the transition that the session puts on the port, and leaves the 5% derates out.
 The view step therefore writes each input's setup and hold as a table over the input transition, from 5 to 640 ps, with the derates in it, as it does for the partition's views; each entry is the scalar plus the slack that the derates and the transition take away, read against the clock that the arc names.
 It stops if the scalar plus the plain slack differs between the arcs of one clock, which tells that the session's scalars were not taken as expected.
-Every input with check arcs but the two resets, 487 of 489, carries tables (run R27):
+Every input with check arcs but the two resets, 487 of 489, carries tables (run R31):
 
 .. list-table::
    :header-rows: 1
@@ -154,13 +157,13 @@ Every input with check arcs but the two resets, 487 of 489, carries tables (run 
      - largest setup at 5 / 80 / 320 ps
      - largest hold at 5 / 80 / 320 ps
    * - slow
-     - 89.2 / 104.4 / 135.1 ps
-     - 631.6 / 615.4 / 605.3 ps
+     - 83.3 / 100.4 / 134.0 ps
+     - 610.2 / 603.9 / 596.3 ps
    * - fast
-     - 28.8 / 38.2 / 59.9 ps
-     - 370.2 / 360.5 / 352.5 ps
+     - 17.7 / 28.1 / 50.9 ps
+     - 363.6 / 360.7 / 359.1 ps
 
-The hold values are the block's clock insertion less the shortest input path: the chip must hold its inputs about 0.63 ns after the clock edge at the ``core_clk`` pin at SS, or balance its own tree against the block's insertion.
+The hold values are the block's clock insertion less the shortest input path: the chip must hold its inputs about 0.61 ns after the clock edge at the ``core_clk`` pin at SS, or balance its own tree against the block's insertion.
 The two resets, ``core_rst_n`` and ``apb_rst_n``, keep ``write_timing_model``'s scalars without derates, because the SDC bounds them by ``set_max_delay`` from the pin and not by an input delay against a clock; chip timing must add its own on-chip variation on those two.
 
 Test
@@ -174,7 +177,7 @@ Partition ris_bank
 ------------------
 
 ``ris_bank`` is a hard block of 168.858 by 113.940 um that contains four ``fakeram_256x128`` SRAMs, and the top places eight copies of it.
-Its hand-off folder holds the same files as the top's, and its figures come from run R06, which the clean rebuilds up to R27 repeated, unless another run is named.
+Its hand-off folder holds the same files as the top's, and its figures come from run R31, whose partition database R29 built and R30 rebuilt exactly, unless another run is named.
 
 Outline and placement
 ~~~~~~~~~~~~~~~~~~~~~
@@ -230,25 +233,25 @@ The own check ``partition-ir`` does not derive these points from the strap pitch
 It fails if such a via misses the pins of its net or if a copy has none, and PSM then feeds the partition at those points alone, each an ideal source the width of its via.
 Every copy carries the heaviest of the eight partitions' activities under the top's workload at TT (partition 2's, 11.47 mW of cells) and 3 mW for each SRAM, 23.47 mW in all.
 The worst drops are 0.361% on ``VDD`` (copy 0) and 0.394% on ``VSS`` (copy 1), against the partition's 1.0%, at a ``u_vfilter`` cell near (81.6, 101.3) um (R25).
-The sources are ideal, so the top's own drop adds to these, and at the 28.42 mW that sign-off gives the partition the worst would be about 0.48% (scaled, not run).
-Fed over the whole of its M6 pins, the stand-alone partition drops 0.29% in the sign-off command.
+The sources are ideal, so the top's own drop adds to these. In R31 the same check reads 0.410% on ``VDD`` and 0.564% on ``VSS`` (copy 1), beside the SRAM clock buffers that R29 added, at (146.5, 86.1) um.
+Fed over the whole of its M6 pins, the stand-alone partition drops 0.37% on ``VDD`` and 0.51% on ``VSS`` in the sign-off command.
 
 Clock
 ~~~~~
 
 ``core_clk`` drives the partition's own tree from ``clkbuf_0_core_clk``, and the top balances its tree against the partition's median register latency.
-The figures below are read flat on R25 with both levels' extraction and the 5% late derate, from that buffer's input, over the eight copies.
+The figures below are read flat on R25 with both levels' extraction and the 5% late derate, from that buffer's input, over the eight copies, before the partition padded its SRAM branches (R29).
 
 ===================================  =================  =================
 stage                                SS (ps)            FF (ps)
 ===================================  =================  =================
 pin to registers, median             264.3 to 267.3     158.2 to 159.4
 spread of one copy's registers       83.6 (212 to 299)  55.0 (126 to 183)
-pin to SRAM clock pins, median       156.7 to 159.8     99.0 to 100.1
 transition at the root buffer input  24.6 to 38.1       21.8 to 31.6
 ===================================  =================  =================
 
-The stand-alone sign-off reads 268.3 ps of latency and 79.5 ps of skew at SS, and 47.1 ps of clock-pin slew at TT (limit 60 ps).
+The partition's post-tree step pads each SRAM's clock branch to the median arrival of its registers: in R29 it added 30 buffers and brought the four SRAM clock pins to 310.8 to 317.9 ps against a register median of 312.2 ps, as that step reads them. In R25 the SRAM clock pins hung on the root net, about 107 ps at SS ahead of the median register.
+The stand-alone sign-off reads 258.6 ps of latency and 63.9 ps of skew at SS, and 26.8 ps of clock-pin slew at TT (limit 60 ps).
 The timing views are written from the routed partition with the flow SDC, one corner a session, because with several corners loaded the fast view takes the slow corner's clock-to-output (R25).
 They carry the insertion delay in their arcs but take the clock as ideal at the pin, with no transition, where the top delivers the transitions above.
 On the worst path into partition 3 they read about 4 ps worse than flat timing (R16), so flat timing of both netlists stays the reference across the pin.
@@ -269,8 +272,8 @@ ports                                                          budget    share  
 ``ingest_ready``, ``read_data``, ``plane_busy``, ``scan_out``  568.1 ps  60%    568.1 ps
 =============================================================  ========  =====  ========
 
-The partition's sign-off passes every mode with +25.58 ps of setup at SS after extraction, on ``ingest_valid`` into the beat register's clock gate, and +12.61 ps of hold at FF, inside ``u_hfilter``.
-The first path into an SRAM, ``rst_n`` into ``g_plane[1]``, keeps +33.7 ps of setup at SS, and port skew is 29.7 ps at SS and 18.1 ps at FF (limit 47.3 ps).
+The partition's sign-off passes every mode with +40.14 ps of setup at SS after extraction, on ``ingest_valid`` into the beat register's clock gate, and +6.94 ps of hold at FF, from ``scan_in[0]`` into a line-buffer flop's scan input.
+Port skew is 23.0 ps at SS and 20.7 ps at FF (limit 47.3 ps).
 
 Scan
 ~~~~
@@ -287,14 +290,14 @@ Power
 ===============================================  ==================================  ===============================
 figure                                           value                               source
 ===============================================  ==================================  ===============================
-partition under its workload at TT               28.42 mW                            sign-off command, R06 and R25
-partition 0's cells under the top's workload     6.95 mW full, 0.68 mW idle (9.75%)  own check ``power-ratio``, R25
+partition under its workload at TT               28.68 mW                            sign-off command, R31
+partition 0's cells under the top's workload     7.21 mW full, 0.90 mW idle (12.49%) own check ``power-ratio``, R31
 each partition's cells under the top's workload  6.97 to 11.47 mW                    own check ``partition-ir``, R25
 ===============================================  ==================================  ===============================
 
-The command's report splits the 28.42 mW into 24.00 mW of SRAMs and 4.41 mW of standard cells.
+The command's report splits the 28.68 mW into 24.00 mW of SRAMs and 4.68 mW of standard cells.
 The SRAM view itself gives each SRAM about 3.0 mW under the workload, and the command adds the limits' 3 mW to each instance on top of that, so each SRAM counts twice the 3 mW that the specification takes.
-The top counts each partition at the same 28.42 mW (R26), so both levels' drop figures are conservative by 12 mW for each partition.
+The top counts each partition at the same 28.68 mW (R31), so both levels' drop figures are conservative by 12 mW for each partition.
 
 Every SRAM figure rests on the kit's typical-only SRAM view, which the SDCs derate by 10%, so the SRAM power, the SRAM clock arrivals and every SRAM path are estimates.
 
@@ -302,7 +305,6 @@ Estimates and open items
 ------------------------
 
 - Every SRAM figure rests on the kit's typical-only SRAM view, which the SDCs derate by 10%. SRAM timing and power are therefore estimates.
-- Sign-off reads DRC at the top only in the deck's sampled windows (398 of 1,988).
-- Skew across the hierarchy misses the 100 ps limit: each partition clocks its SRAMs about 107 ps ahead of its median register, which puts the skew over every clock pin at 144.7 ps or more at SS (81.3 ps or more at FF). SRAM capture and launch are timed with those arrivals in every figure here.
-- A core reset that meets a transfer to a core register can end it with a status or read data that no take gave, or let the core take a write twice. The interface specification describes the repaired behaviour, which this release's layout does not have.
-- The hold margins above are a few picoseconds, and the chip's clock tree must not add skew between the ``core_clk`` pins of one block.
+- Sign-off reads DRC only in the deck's sampled windows (398 of 1,988 at the top, 41 of 204 in the partition).
+- Skew across the hierarchy is 95.4 ps at SS against the 100 ps limit, over every clock pin, the SRAMs' included; the chip's clock tree must not add skew between the ``core_clk`` pins of one block.
+- The hold margins above are a few picoseconds, and setup keeps +8.0 ps at the top (+5.1 ps in flat timing).

@@ -385,7 +385,7 @@ Partition pins are read at the input of each partition's root buffer (``u_bankN/
 The eight partitions agree to within 3 ps in their own trees, and one partition's own spread (83.6 ps at SS) takes most of the 100 ps limit.
 In this layout the SRAM clock pins hang on the root net that feeds the clock gates, about 107 ps at SS ahead of the median register, so at least two SRAMs in each partition arrive by 641.3 ps at SS (the latest partition pin, 481.5 ps, plus the largest SRAM median, 159.8 ps), and the skew counted over every clock pin is at least 144.7 ps at SS: the 100 ps limit is missed.
 The partition flow now pads each SRAM's branch to the median of its registers (Clock tree and gating above); on the routed top of run R29, before its ECO, the SRAMs arrived at 718.9 to 760.8 ps at SS and 438.4 to 485.6 ps at FF, inside the registers' 662.9 to 781.0 ps and 400.8 to 497.6 ps.
-On the final layout of run R30, whose top is not signed off, flat timing reads the SRAMs at 730.0 to 739.9 ps at SS and 442.6 to 477.6 ps at FF, and the skew over every clock pin at 99.7 ps at SS and 84.6 ps at FF, within the limit.
+On the signed-off layout of run R31, the build of release 1.1, flat timing reads every clock pin at 665.3 to 760.7 ps at SS and the SRAMs at 721.2 to 731.8 ps at SS and 441.1 to 476.2 ps at FF, and the skew over every clock pin at 95.4 ps at SS and 84.7 ps at FF, within the limit.
 The late derate stretches the whole spread, which adds about 4.7 ps at SS and 4.3 ps at FF to the skew.
 
 At SS the latest registers are now the top's: the response registers of port 2 (``g_port[2].u_port/rsp_data``) at 786.0 ps, 10 ps after the latest partition register.

@@ -6,7 +6,7 @@ WNS and TNS are setup at the slow corner (SS, 0.63 V, 100 C), hold is at the fas
 Area is standard-cell area without the SRAMs.
 A dash means that the stage did not produce the figure.
 
-Commits behind each run: R01 the partition flow of ``fe75408``, on the partition RTL that was committed afterwards in ``f5c610f``; R02 ``7e58bba``; R03 ``2f98ece``; R04 ``e4166cb``; R05 ``2bbcd00``; R06 ``501da2c`` for the database and ``f46f7f9`` for the recorded sign-off run; R07 ``8888fd0``; R08 trials on the database of R07, with scripts kept outside the repository; R09 ``d14ea2f`` through global routing, ``1a59523`` for detailed routing and ``2d21f39`` for the finish stage and the sign-off run; R10 trials on the databases of R09, with scripts kept outside the repository, adopted in ``bf7791f`` and ``aed5bff``; R11 ``make -j2 signoff`` from a clean clone of ``4cef9f5``, with the power-ratio and drop checks run afterwards at ``b25c8ca``; R12 the top rebuilt from its floorplan in the working build at ``e949a1a``, with trials on the placed databases of R11 and R12, its sign-off run and the own checks on the partition of R11. R13 the top rebuilt from its floorplan in the working build with the flow of ``e0639e4`` through detailed routing and the ECO stage of ``5b023cd``, with trials on the placed and routed databases of R12 and R13 kept outside the repository, its sign-off run and the own checks on the partition of R11. R14 R13's global routes taken through detailed routing and the ECO stage with the flow of ``0a209e3`` in the working build, with trials on R13's routed database and a placement trial kept outside the repository, its sign-off run and the own checks on the partition of R11. R15 ``make -j2 signoff`` from a clean clone of ``d937f8f``. R16 the partition's views written anew and the top rebuilt from synthesis in the working build with the flow of ``d13ba48`` and ``3a4f837``, with trials on R14's routed database kept outside the repository, its sign-off run and the own checks on the partition of R11. R17 R16's routed database taken through the ECO stage of ``342d65e`` in the working build, with trial plans kept outside the repository, its sign-off run and the own checks on the partition of R11. R18 R16's routed database taken through the ECO stage of ``17ea826`` in the working build, with trial plans kept outside the repository, its sign-off run and the own checks on the partition of R11. R19 ``make -j2 signoff`` from a clean clone of ``a1e36ac``. R20 ``make -j2 signoff`` from a clean clone of ``f9ea39a``. R21 ``make -j2 signoff`` at ``cd6cc3e`` on R20's build folder, then ``make handoff`` at ``a53e9b9``. R22 the ECO stage of ``f0ecde8`` on R20's routed database in R20's build folder, stage by stage, with the sign-off runs and own checks. R23 the view step of ``64107aa`` on R22's final database in R20's build folder. R24 ``make -j2 signoff`` from a clean clone of ``672b0e3``, then ``make -o top-build handoff`` at ``313e50f``. R25 ``make -j2 signoff`` and ``make handoff`` from a clean clone of ``874a18b``, with the tool rows and two DRC draws run again on R24's build. R26 the sign-off command's ``power`` and ``ir`` on R25's routed top at ``37e7dbb``, and on copies of it with the power grid rebuilt by the grid script of ``da73a36`` and variants of it kept outside the repository. R27 ``make -j2 signoff`` and ``make handoff`` from a clean clone of ``da73a36``, the release build of 1.0, with the release bars run on its build. R28 ``make -j2 signoff`` from a clean clone of ``3db339a``, beside R29 at the lowest scheduling priority, with the post-tree arrivals of its partition read by a script kept outside the repository. R29 ``make -j2 signoff`` from a clean clone of ``b2667d6``, with trials of the partition's post-tree step on R28's placed partition and a flat-timing reading of its routed top before the ECO, both kept outside the repository. R30 ``make -j2 signoff`` from a clean clone of ``2e2c496``, fast-forwarded to ``eb379d4`` before the top's first step and to ``104c05b`` during its detailed routing, with the feed script tried on R29's global-route database and the ECO's apply session tried on R29's routed database, both outside the make flow, and the sign-off command's timing check run alone on its final top with an output folder of its own. R31 ``make -j2 signoff`` from a clean clone of ``f8db2f0`` whose build started with copies of R30's cell list and partition, started again in the same clone at ``d2d49ce`` and ``2b2581f`` for the top's ECO, with the ECO's plan and apply sessions tried on R30's routed database outside the make flow, and the sign-off command's timing check and the flat-timing script run alone on its final top; the make was started again in the same clone at ``53f9b42``, ``6c668f2``, ``6740733`` and ``b08346b`` from the apply session's routed database, kept by hand as ``5_2_route_apply.odb`` the first time, as the recipe of ``53f9b42`` keeps it.
+Commits behind each run: R01 the partition flow of ``fe75408``, on the partition RTL that was committed afterwards in ``f5c610f``; R02 ``7e58bba``; R03 ``2f98ece``; R04 ``e4166cb``; R05 ``2bbcd00``; R06 ``501da2c`` for the database and ``f46f7f9`` for the recorded sign-off run; R07 ``8888fd0``; R08 trials on the database of R07, with scripts kept outside the repository; R09 ``d14ea2f`` through global routing, ``1a59523`` for detailed routing and ``2d21f39`` for the finish stage and the sign-off run; R10 trials on the databases of R09, with scripts kept outside the repository, adopted in ``bf7791f`` and ``aed5bff``; R11 ``make -j2 signoff`` from a clean clone of ``4cef9f5``, with the power-ratio and drop checks run afterwards at ``b25c8ca``; R12 the top rebuilt from its floorplan in the working build at ``e949a1a``, with trials on the placed databases of R11 and R12, its sign-off run and the own checks on the partition of R11. R13 the top rebuilt from its floorplan in the working build with the flow of ``e0639e4`` through detailed routing and the ECO stage of ``5b023cd``, with trials on the placed and routed databases of R12 and R13 kept outside the repository, its sign-off run and the own checks on the partition of R11. R14 R13's global routes taken through detailed routing and the ECO stage with the flow of ``0a209e3`` in the working build, with trials on R13's routed database and a placement trial kept outside the repository, its sign-off run and the own checks on the partition of R11. R15 ``make -j2 signoff`` from a clean clone of ``d937f8f``. R16 the partition's views written anew and the top rebuilt from synthesis in the working build with the flow of ``d13ba48`` and ``3a4f837``, with trials on R14's routed database kept outside the repository, its sign-off run and the own checks on the partition of R11. R17 R16's routed database taken through the ECO stage of ``342d65e`` in the working build, with trial plans kept outside the repository, its sign-off run and the own checks on the partition of R11. R18 R16's routed database taken through the ECO stage of ``17ea826`` in the working build, with trial plans kept outside the repository, its sign-off run and the own checks on the partition of R11. R19 ``make -j2 signoff`` from a clean clone of ``a1e36ac``. R20 ``make -j2 signoff`` from a clean clone of ``f9ea39a``. R21 ``make -j2 signoff`` at ``cd6cc3e`` on R20's build folder, then ``make handoff`` at ``a53e9b9``. R22 the ECO stage of ``f0ecde8`` on R20's routed database in R20's build folder, stage by stage, with the sign-off runs and own checks. R23 the view step of ``64107aa`` on R22's final database in R20's build folder. R24 ``make -j2 signoff`` from a clean clone of ``672b0e3``, then ``make -o top-build handoff`` at ``313e50f``. R25 ``make -j2 signoff`` and ``make handoff`` from a clean clone of ``874a18b``, with the tool rows and two DRC draws run again on R24's build. R26 the sign-off command's ``power`` and ``ir`` on R25's routed top at ``37e7dbb``, and on copies of it with the power grid rebuilt by the grid script of ``da73a36`` and variants of it kept outside the repository. R27 ``make -j2 signoff`` and ``make handoff`` from a clean clone of ``da73a36``, the release build of 1.0, with the release bars run on its build. R28 ``make -j2 signoff`` from a clean clone of ``3db339a``, beside R29 at the lowest scheduling priority, with the post-tree arrivals of its partition read by a script kept outside the repository. R29 ``make -j2 signoff`` from a clean clone of ``b2667d6``, with trials of the partition's post-tree step on R28's placed partition and a flat-timing reading of its routed top before the ECO, both kept outside the repository. R30 ``make -j2 signoff`` from a clean clone of ``2e2c496``, fast-forwarded to ``eb379d4`` before the top's first step and to ``104c05b`` during its detailed routing, with the feed script tried on R29's global-route database and the ECO's apply session tried on R29's routed database, both outside the make flow, and the sign-off command's timing check run alone on its final top with an output folder of its own. R31 ``make -j2 signoff`` from a clean clone of ``f8db2f0`` whose build started with copies of R30's cell list and partition, started again in the same clone at ``d2d49ce`` and ``2b2581f`` for the top's ECO, with the ECO's plan and apply sessions tried on R30's routed database outside the make flow, and the sign-off command's timing check and the flat-timing script run alone on its final top; the make was started again in the same clone at ``53f9b42``, ``6c668f2``, ``6740733``, ``b08346b`` and ``092ec02`` from the apply session's routed database, kept by hand as ``5_2_route_apply.odb`` the first time, as the recipe of ``53f9b42`` keeps it, and at ``d5e01a4`` after the starting database was copied back and the eco variant's GDS check run by hand; ``make handoff HANDOFF_RUN=R31`` at ``d5e01a4`` and the release bars at ``d56814e``, each level with its own output folder.
 
 .. list-table::
    :header-rows: 1
@@ -323,10 +323,10 @@ Commits behind each run: R01 the partition flow of ``fe75408``, on the partition
      - ``r30_make_signoff.rst``
    * - R31
      - both
-     - ``make -j2 signoff`` on a clean clone of ``f8db2f0`` (the power-up mend of the register handshake), the partition up to date from R30's build; started again at ``d2d49ce`` and ``2b2581f`` for the top's ECO with hold buffers: partition SIGNOFF PASS; top routed with 0 markers, ECO with 2 hold buffers, sign-off timing check passes; the ECO's marker comparison failed on one M6 spacing marker on a routed net, and the repair session of ``53f9b42`` to ``b08346b``, started again four times from the apply session's database, did not clear it, so the top's full sign-off run did not run
-     - +40.1 (partition, sign-off); +11.1 (top, sign-off timing check); +7.0 (flat, SS)
-     - 0 (top, sign-off timing check)
-     - +6.9 (partition, sign-off); +4.5 (top, sign-off timing check); +4.5 (flat, FF)
+     - ``make -j2 signoff`` on a clean clone of ``f8db2f0`` (the power-up mend of the register handshake), the partition up to date from R30's build; started again at ``d2d49ce`` and ``2b2581f`` for the top's ECO with hold buffers, four times from ``53f9b42`` to ``b08346b`` for the ECO's repair session, which left one M6 spacing marker on a routed net, and at ``092ec02`` and ``d5e01a4``, whose repair routes that net along its wire in the starting database; then ``make handoff`` and the release bars: the build of release 1.1. SIGNOFF PASS at both levels, every own check passes, skew 95.4 ps at SS and 84.7 ps at FF over every clock pin
+     - +40.1 (partition, sign-off); +8.0 (top, sign-off); +5.1 (flat, SS)
+     - 0 (top, sign-off)
+     - +6.9 (partition, sign-off); +4.5 (top, sign-off); +4.5 (flat, FF)
      - 0 (top, global routing)
      - 0 (top, detailed routing)
      - 5,092.1 (partition)
