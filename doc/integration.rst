@@ -287,13 +287,13 @@ The order and inversions of each chain are in ``ris_bank_scan_chains.rpt``, and 
 Power
 ~~~~~
 
-===============================================  ==================================  ===============================
-figure                                           value                               source
-===============================================  ==================================  ===============================
-partition under its workload at TT               28.68 mW                            sign-off command, R31
-partition 0's cells under the top's workload     7.21 mW full, 0.90 mW idle (12.49%) own check ``power-ratio``, R31
-each partition's cells under the top's workload  6.97 to 11.47 mW                    own check ``partition-ir``, R25
-===============================================  ==================================  ===============================
+===============================================  ===================================  ===============================
+figure                                           value                                source
+===============================================  ===================================  ===============================
+partition under its workload at TT               28.68 mW                             sign-off command, R31
+partition 0's cells under the top's workload     7.21 mW full, 0.90 mW idle (12.49%)  own check ``power-ratio``, R31
+each partition's cells under the top's workload  6.97 to 11.47 mW                     own check ``partition-ir``, R25
+===============================================  ===================================  ===============================
 
 The command's report splits the 28.68 mW into 24.00 mW of SRAMs and 4.68 mW of standard cells.
 The SRAM view itself gives each SRAM about 3.0 mW under the workload, and the command adds the limits' 3 mW to each instance on top of that, so each SRAM counts twice the 3 mW that the specification takes.

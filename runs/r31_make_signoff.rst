@@ -232,7 +232,7 @@ eco variant (every routing cut layer present), and the make was started again at
 sessions and the reload reference were up to date and did not run again.
 
 The sign-off runs
-----------------
+-----------------
 
 Both levels' full ``signoff run --record`` in the make, the top's on the repaired database:
 
