@@ -421,7 +421,7 @@ The ECO runs in three sessions, chosen by ``ECO_PHASE``, and a repair session af
 - ``markers`` runs the same router pass on the unchanged routed database, as the reference for the router's markers after the apply session. It needs only the starting database, so it runs beside the others.
 - The repair session (``eco_repair.tcl``) reads the apply session's router report. A marker on a net that the ECO routed again is the ECO's own. In each round, up to two, the session destroys those nets' wires, puts an obstruction over each such marker's box on its layer, and routes them again with another order of the router's nets; the obstructions are removed before the database is written. A marked net that the starting database holds gets, in place of its global route, one global-route box for each wire segment and via of its wire in that database, which is read beside the design: the router then finds again the tracks that the net held before the ECO, which the ECO set free when it destroyed the wire. A marked net that the starting database does not hold, a hold buffer's new net, has its global route widened instead by one row of global-route cells on each side of the marker's layer within 1 um of the marker. The marker comparison then reads the report of the last routing.
 
-  In run R31 the apply session left one such marker, an M6 spacing of 31 nm between a resized feed buffer's net and a 54 nm wide VDD via landing, beside which the kit's spacing table asks for 72 nm. The net's global route held it to M6 rows across the column of power via landings that joins an M7 strap to the rails, where each 540 nm of the column leaves two M6 tracks that keep 72 nm from both the VDD and the VSS landings, and those were taken. Routed again within that global route, the net took the same track every time, with another net order, an obstruction over the marker, or the global route widened by one row; routing again also every signal net whose global route passed within 0.6 um (26 nets) raised the markers from 453 to 519. Before the ECO the net crossed the column on M4, on tracks that no other net took afterwards; routed along its wire in the starting database, it left the repair's first round with 452 markers, none on a routed net.
+  A net's global route can hold it to rows whose free tracks all pass too near a power via landing. The column of landings that joins an M7 strap to the rails leaves two M6 tracks in each 540 nm that keep the kit's 72 nm from both its VDD and its VSS landings, and a net routed again within the same global route takes the same track (run R31). Its wire in the starting database crossed there legally, on tracks that the ECO set free when it destroyed that wire.
 
 The plan session never writes the database, because the extraction takes the router's patches off the wires in memory, and a database written after it lost them (11,476 M2 minimum-area markers in run R13).
 
